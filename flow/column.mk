@@ -79,7 +79,7 @@ $(COLUMN_RESULTS)/5_1_grt.odb: $(COLUMN_RESULTS)/4_cts.odb $(COLUMN_SCRIPTS)/fas
 # Routing
 column-route: $(COLUMN_RESULTS)/5_route.odb
 
-$(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb
+$(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb $(COLUMN_SCRIPTS)/route_cleanup.tcl
 	$(call column_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Fill, reports and GDS

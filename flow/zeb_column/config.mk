@@ -83,6 +83,7 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(COLUMN_FLOW_DIR)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COLUMN_FLOW_DIR)/grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(COLUMN_FLOW_DIR)/route_cleanup.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(COLUMN_FLOW_DIR)/final_rc.tcl

@@ -37,7 +37,7 @@ proc column_mean_arrival {pins} {
 set tree_nets [dict create]
 set pending {}
 foreach row {0 1 2 3 4 5 6 7} {
-  set net [$block findNet clock_row_$row]
+  set net [$block findNet clock_row_${row}_net]
   if {$net ne "NULL"} {
     lappend pending $net
   }
@@ -84,7 +84,7 @@ while {[column_mean_arrival $row_pins] < $target - 15.0 && $delay_count < 12} {
   set delay [odb::dbInst_create $block [$root getMaster] clock_row_delay_$delay_count]
   $delay setLocation {*}[$root getLocation]
   $delay setPlacementStatus PLACED
-  set delayed_net [odb::dbNet_create $block clock_row_delay_$delay_count]
+  set delayed_net [odb::dbNet_create $block clock_row_delay_${delay_count}_net]
   $delayed_net setSigType CLOCK
   foreach name {clock_row_0_0 clock_row_0_4} {
     set branch [$block findInst $name]
@@ -151,7 +151,7 @@ foreach iterm $::column_sram_clock_pins {
     $buffer setLocation [expr {$x + ($pin_x - $x) * $index / $count}] [expr {$y + ($pin_y - $y) * $index / $count}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     if {$head eq ""} {
@@ -178,7 +178,7 @@ for {set round 0} {$round < 6} {incr round} {
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
     $delay setLocation {*}[$head getLocation]
     $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$head findITerm A] disconnect
     [$delay findITerm A] connect $input

@@ -15,10 +15,10 @@ proc column_add_buffer {name x y input_net} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
-  lappend ::column_trunk_nets [$output_net getName]
+  lappend ::column_trunk_nets $name
   return $output_net
 }
 
@@ -206,7 +206,8 @@ dict for {row net} $row_leaves {
 }
 
 # Keep the trunk as built through the repairs that follow
-# Each trunk buffer has the name of the net it drives.
+# Each trunk buffer's net has the buffer's name with _net added. Nets named like cells
+# lose their parasitics in the sign-off extraction.
 foreach name $::column_trunk_nets {
   set_dont_touch [get_cells $name]
 }
@@ -214,8 +215,8 @@ foreach name $::column_trunk_nets {
 # Widen the trunk wires on M6 and M7, where the clock routes above the leaves
 create_ndr -name column_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach name $::column_trunk_nets {
-  if {[lsearch -exact $tap_nets $name] < 0} {
-    assign_ndr -ndr column_trunk -net $name
+  if {[lsearch -exact $tap_nets ${name}_net] < 0} {
+    assign_ndr -ndr column_trunk -net ${name}_net
   }
 }
 

@@ -162,6 +162,12 @@ column_add_stack requests $request_left $request_width $middle $members $request
 # gates right before them are held, and the activation select finds its place between the
 # bank read registers and the head.
 set head_registers [column_instances {^(u_broadcast_head\.|unit_reset\\?\[20\\?\])}]
+foreach inst [column_instances {^u_crossbar\.granted_read\\?\[(\d+)\\?\]}] {
+  regexp {\[(\d+)\\?\]} [$inst getName] -> index
+  if {$index % 9 == 0} {
+    lappend head_registers $inst
+  }
+}
 set members [concat $head_registers [column_fanin $head_registers 1]]
 column_add_stack broadcast_head $request_left $request_width [column_pull $column::tile_top $pull] \
   $members $density
@@ -172,17 +178,20 @@ column_add_stack broadcast_head $request_left $request_width [column_pull $colum
 # sit at opposite ends of the column, so the stream registers of each tile and the read
 # registers of each bank are pulled halfway towards the middle. The outer hops then span
 # at most a quarter of the column and the select hop half of it. Only the registers are
-# held, in a lane along each side of the band, and the selects find their place between.
+# held, in a lane along each side of the band, with each stream's select registers beside
+# its stream registers, and the selects find their place between.
 for {set tile 0} {$tile < 8} {incr tile} {
   set members {}
-  foreach inst [column_instances {^u_crossbar\.feed_(data|valid|last)\\?\[(\d+)\\?\]}] {
+  foreach inst [column_instances {^u_crossbar\.(feed_(data|valid|last)|granted_read)\\?\[(\d+)\\?\]}] {
     regexp {\[(\d+)\\?\]} [$inst getName] -> index
-    if {[string match *feed_data* [$inst getName]] ? $index / 256 == $tile : $index == $tile} {
+    set name [$inst getName]
+    if {[string match *feed_data* $name] ? $index / 256 == $tile :
+        [string match *granted_read* $name] ? $index % 9 == $tile + 1 : $index == $tile} {
       lappend members $inst
     }
   }
-  if {[llength $members] != 258} {
-    utl::error FLW 972 "Column regions: [llength $members] stream registers for u_tile$tile, not 258."
+  if {[llength $members] != 266} {
+    utl::error FLW 972 "Column regions: [llength $members] stream registers for u_tile$tile, not 266."
   }
   lassign [column::tile_origin $tile] x y
   column_add_stack stream_$tile $band_left $lane_width \
