@@ -108,3 +108,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 149,990 with macros
      - column-first-route
+   * - column-route-3
+     - 94e724b
+     - zeb_column
+     - GDS
+     - -57.0 (sign-off)
+     - -471
+     - -6.6
+     - 0
+     - 0
+     - not read
+     - column-route-3
