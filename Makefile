@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/sims.mk
 
-.PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column \
+.PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column picture \
   early ci ci-bench ci-flow handoff clean
 
 all: tile column
@@ -100,3 +100,10 @@ ci-flow: tile-final tile-views tile-def check-flow-tile equiv-tile \
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Picture of the routed column for the README
+picture: column-final
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(COLUMN_RESULTS)/6_final.def \
+	  PICTURE_LEFS="$(TILE_VIEWS)/zeb_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  PICTURE_WIDTH=120 PICTURE_PNG=runs/zeb_column.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl

@@ -8,16 +8,19 @@ Each clock trunk buffer now drives a net named after it with ``_net`` added.
 In the earlier layout an instance and a net shared the name ``clock_row_0``,
 and the sign-off netlist reader refused the netlist before judging crossings
 and equivalence. Both checks now pass. The crossbar's one-hot select registers
-were moved into the placement group of their stream registers, which shortened
-the clock tree's latest branch.
+were moved into the placement group of their stream registers. Flat insertion
+delay fell from 665 to 635 ps with it, and the cause of that fall was not
+traced. The new post-route step, which routes again the nets of any leftover
+router violation, found none in this run and so was not exercised.
 
 ==================================== ============== ==============
 figure                               column-route-2 column-route-3
 ==================================== ============== ==============
 flow final report, setup at SS       -81.8 ps       -64.5 ps
-sign-off setup at SS                 -187 ps        -57.0 ps, 27 endpoints
+sign-off setup at SS                 not run        -57.0 ps, 27 endpoints
 sign-off hold at FF                  not run        -6.6 ps, 3 endpoints
-slew over 320 ps at SS               349 pins       405 pins
+flow final report, hold at FF        +8.0 ps        not read
+slew over 320 ps at SS               not run        405 pins
 flat clock insertion at SS           665 ps         634.9 ps
 flat clock skew at SS                104 ps         73.5 ps
 router DRC violations                0              0
@@ -36,7 +39,12 @@ The failing setup paths are the crossbar's single-cycle hop down the column.
 The worst has about 125 ps of wire delay on one trunk net with a 377 ps slew
 at its far buffer. The slew misses lie on the same trunk nets. Splitting the
 select registers per 64-bit slice of each stream, so that each drives a
-quarter of the load, is the next change. The scan input hold miss needs a
-hold repair on the port path in the flow. Neither was tried in this run.
+quarter of the load, is the next change. The earlier layout of commit c1593d2
+was not given to the sign-off command, so its column above reads "not run"
+(a still earlier layout read -187 ps and 349 slew pins). The scan input hold miss needs a
+hold repair on the port path in the flow; why the flow left it was not traced. Neither was tried in this run.
 Detailed routing, the rest of the sign-off checks and the gate-level scan
 shift simulation of the column netlist were not run on this layout.
+
+The layout picture ``runs/zeb_column.png`` is written from this run's final DEF
+by ``make picture``.
