@@ -2,6 +2,7 @@
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # Synthesis
 SYNTH_EXE ?= gatesyn
