@@ -170,7 +170,9 @@ two context writes to one entry        The later one holds.
 one accumulator in several passes      Passes update it in pass order. A pass that does not clear it adds
                                        to the value that the pass before left, with no cycle between them.
 result_ready held low                  Drained passes wait in the tiles, the drain chain and the 8-entry
-                                       result FIFO, and the tiles stop taking new passes. Nothing is lost.
+                                       result FIFO. A tile whose queue of finished sums is full starts no
+                                       further drained pass, and passes that are not drained go on. Nothing
+                                       is lost.
 ====================================== =====================================================================
 
 Throughput

@@ -31,19 +31,85 @@ part-select on the left of an assignment into one with a negative base,
 which the bench's simulator evaluates differently from the language. The
 line was rewritten with constant offsets, and the runs then passed.
 
-Two control mutants survive, both in the merge unit's pass start:
+That run left two control mutants alive, both in the merge unit's pass
+start. In ``u_tile2`` the drain condition of the queue reservation was stuck
+at 0, so a pass that is not drained also waited for a free entry of the
+finished-sum queue. In ``u_tile7`` the pass start was held at 1 for the clear
+flag register, which then reloaded the flag every cycle.
 
-- ``u_tile2``: the drain condition of the queue reservation stuck at 0, so
-  a pass that is not drained also waits for a free entry of the
-  finished-sum queue. It changes only timing while the queue is full. A
-  check that 8 drained passes end while ``result_ready`` is low does not
-  reach it.
-- ``u_tile7``: the pass start held at 1 for the clear flag register, which
-  reloads the flag every cycle. It shows only when a pass's first weight
-  group arrives without the second one behind it, which no run produced,
-  even with contended 16-group weight fibers.
+Tests for the two survivors
+---------------------------
 
-Both are listed as open weaknesses of the bench. The four-state simulator
-gives the same verdicts and cycle counts as Verilator on all 12 runs
-except ``test=random`` (2,024 against 2,036 cycles, both passing), whose
-stimulus draws differ between the two.
+Both mutants are now caught by new phases at the end of two existing runs,
+so the bench still has 12 runs.
+
+``test=backpressure`` fills the finished-sum queues with ``result_ready``
+low. From an empty column ``u_tile0`` then holds the sums of 11 drained
+passes. Seven of them are in first beats among the 13 beats that the port
+register, the result FIFO and the collector hold, and 4 are in its queue.
+``u_tile2`` holds 4 more, whose beats wait in the receive buffers of
+``u_tile0`` and ``u_tile1``. A run of 11 drained passes therefore fills the
+queue of ``u_tile0``, and a run of 16 undrained passes that are long in
+``u_tile0`` must still end during the hold. A third run opens with 4 drained
+passes, which fill the queue of ``u_tile2`` exactly, and goes on with 12
+undrained passes of 16-group weight fibers in ``u_tile2``. According to
+*Zeballos-CGRA interface*, section Passes, such a pass starts when its first
+groups are present and the previous pass has retired, so these passes run
+during the hold. The third run cannot end while ``result_ready`` is low,
+because ``u_tile0`` has no room for its drained passes, so the bench times
+its end from the rise of ``result_ready``. The 12 passes need at least 192
+``clk_core`` cycles, one weight window a cycle.
+
+::
+
+  backpressure: the run of undrained passes ended with result_ready low
+  backpressure: the run ended 48 clk_core cycles after result_ready rose, under the 192 that its long passes need
+
+With the ``u_tile2`` mutant the run ends 224 cycles after the rise. The same
+mutant in ``u_tile0`` stops the run of undrained passes during the hold. In
+``u_tile1``, ``u_tile3`` and ``u_tile6`` it is not caught, because their
+queues are never full ahead of an undrained pass in these runs.
+
+``test=r5`` ends with a run in which the weight side of a pass waits for its
+second group. The one-group weight fibers all lie in bank pair 1, so the
+eight weight feeders queue there, while the activation fibers in pair 4 run
+ahead. A split weight fiber has its first group in pair 0 and its second in
+pair 1, so its pass starts with the next pass's activation group already
+staged. The passes alternate clear and accumulate on one accumulator, and
+every pass is drained. The clear-flag mutant gives 5 to 8 wrong beats in this
+run in each of the eight tiles.
+
+Both phases pass, and both mutants fail them, in Verilator and in the
+four-state simulator.
+
+Coverage and mutants
+--------------------
+
+The checks were run with the two new phases on top of commit 604d60b, with
+
+::
+
+  signoff run signoff/zeb_column.toml -j 6 --only coverage
+  signoff run signoff/zeb_column.toml -j 6 --only bench,mutants
+
+================= =========================== ===========================
+check             commit 604d60b              with the new phases
+================= =========================== ===========================
+line coverage     100 % (623 of 623)          100 % (623 of 623)
+branch coverage   100 % (230 of 230)          100 % (230 of 230)
+mutants, all      30 of 30 caught (bar 26)    30 of 30 caught (bar 26)
+mutants, control  18 of 20 caught (bar 14)    20 of 20 caught (bar 14)
+bench             16 of 16 items, 12 runs     16 of 16 items, 12 runs
+RTL simulation    0.89 s for all runs         1.08 s for all runs
+================= =========================== ===========================
+
+The mutant check drew the same mutants (98 and 108 are the two above) and set
+aside 9 and 17 under its rule for RAM pins and scan mode. The
+tile's own coverage check, ``signoff run signoff/zeb_tile.toml --only
+coverage``, also gives 100 % of lines (298) and of branches (117). No code is
+left uncovered, so no coverage exclusion is listed.
+
+The four-state simulator gives the same verdicts and cycle counts as
+Verilator on all 12 runs except ``test=random`` (2,024 against 2,036 cycles,
+both passing), whose stimulus draws differ between the two. ``make bench``
+takes 4.2 s for the 12 runs, compilation included.

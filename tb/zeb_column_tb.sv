@@ -605,6 +605,109 @@ module zeb_column_tb;
     end
     ready_low = 1'b0;
     wait_results();
+
+    test_undrained_behind_full_queue();
+  endtask
+
+  // Undrained passes behind a full queue
+  // With result_ready low from an empty column, u_tile0 holds the sums of 11 drained passes. Seven sit in the first
+  // beats of the 13 that the port register, the result FIFO and the collector hold, and 4 in its queue. u_tile2
+  // holds 4 more, whose beats wait in the receive buffers of u_tile0 and u_tile1. A run of 11 drained passes
+  // therefore fills the queue of u_tile0, and 4 drained passes that open the next run fill the queue of u_tile2.
+  // Keep these counts exact, because one drained pass more stalls u_tile2 on a drained pass, which proves nothing.
+  task automatic test_undrained_behind_full_queue();
+    localparam int LONG_PASSES = 12;
+
+    fiber_t long_weight;
+    fiber_t short_weight [SLOTS];
+    longint rise_cycle;
+    longint elapsed;
+
+    progress("undrained passes run while a finished-sum queue is full");
+    long_weight = source.place(generator.dense(-128, 127));
+    for (int p = 0; p < SLOTS; p++) begin
+      short_weight[p] = source.pick(1);
+      for (int f = 0; f < FEEDERS; f++) begin
+        source.send_descriptor(f, p, (f == 1) ? long_weight : short_weight[p]);
+      end
+    end
+    wait_idle();
+
+    // Fill u_tile0, then run undrained passes that are long in u_tile0
+    ready_low = 1'b1;
+    ready_allow = 0;
+    source.send_run(11, 16'h07FF);
+    source.send_run(16, 16'h0000);
+    send_fillers();
+    wait_fill_taken(0, 4000, "the run of undrained passes behind a full queue in u_tile0 has not ended with result_ready low");
+    if (source.queue.size() > 0) begin
+      ready_low = 1'b0;
+      wait_results();
+      return;
+    end
+    progress("the run of undrained passes ended with result_ready low");
+
+    // Fill u_tile2, then run undrained passes that are long in u_tile2
+    for (int p = 0; p < SLOTS; p++) begin
+      source.send_descriptor(1, p, short_weight[p]);
+    end
+    for (int p = SLOTS - LONG_PASSES; p < SLOTS; p++) begin
+      source.send_descriptor(3, p, long_weight);
+    end
+    source.send_run(16, 16'h000F);
+    send_fillers();
+    wait_fill_taken(1, 2000, "the run behind the full queue in u_tile2 has not started");
+    if (source.queue.size() > 1) begin
+      ready_low = 1'b0;
+      wait_results();
+      return;
+    end
+
+    // Give u_tile2 ample time for its long passes, then release the results
+    wait_fabric(400);
+    if (source.queue.size() == 0) begin
+      bench_error("the run ended with result_ready low, so the queues were not as full as this check needs");
+    end
+    ready_low = 1'b0;
+    ready_percent = 100;
+    do begin
+      @(posedge clk_fabric);
+    end while (result_ready !== 1'b1);
+    rise_cycle = core_cycles;
+
+    // Time the end of the run from the rise of result_ready
+    // Each long pass retires 16 weight windows, at most one a cycle, so a run that ends sooner ran them in the hold.
+    wait_fill_taken(0, 2000, "the run behind the full queue in u_tile2 has not ended after result_ready rose");
+    elapsed = core_cycles - rise_cycle;
+    if (elapsed >= 16 * LONG_PASSES) begin
+      bench_error($sformatf("the run ended %0d clk_core cycles after result_ready rose, so u_tile2 held its undrained passes until its queue had room",
+                            elapsed));
+    end else begin
+      progress($sformatf("the run ended %0d clk_core cycles after result_ready rose, under the %0d that its long passes need",
+                         elapsed, 16 * LONG_PASSES));
+    end
+    wait_results();
+  endtask
+
+  // Send the nine beats that show the end of the run ahead
+  // They write a feeder that does not exist.
+  function automatic void send_fillers();
+    for (int i = 0; i < 9; i++) begin
+      source.send_descriptor(15, i, source.pool[0]);
+    end
+  endfunction
+
+  // Wait until only some fill beats are left
+  task automatic wait_fill_taken(int left, int limit, string failure);
+    int cycles;
+    cycles = 0;
+    while (source.queue.size() > left && cycles <= limit) begin
+      @(posedge clk_fabric);
+      cycles++;
+    end
+    if (source.queue.size() > left) begin
+      bench_error($sformatf("%s after %0d fabric cycles", failure, cycles));
+    end
   endtask
 
   // Compute reset in mid-packet and in mid-run
@@ -1120,6 +1223,43 @@ module zeb_column_tb;
     source.send_run(16, 16'hFFFF);
     for (int p = 0; p < SLOTS; p++) begin
       source.send_context(8'hFF, p, SLOTS - 1 - p, 1'b0);
+    end
+    source.send_run(16, 16'hFFFF);
+    wait_results();
+
+    test_clear_behind_late_weight();
+  endtask
+
+  // Clear flags behind a late weight group
+  // The one-group weight fibers all sit in bank pair 1, so the weight feeders queue there, while the activation
+  // fibers in pair 4 run ahead. A split fiber has its first group in pair 0 and waits at pair 1 for its second, so
+  // its pass starts with the activation group of the next pass already behind it.
+  task automatic test_clear_behind_late_weight();
+    fiber_t activation [4];
+    fiber_t lone [8];
+    fiber_t split [2];
+    int     base;
+
+    progress("clear flags of passes whose second weight group comes late");
+    base = (source.next_free + 63) / 64 * 64;
+    for (int i = 0; i < 4; i++) begin
+      activation[i] = source.place_at(generator.span(3 * i, 3 * i + 9), base + 8 * i + 4);
+    end
+    for (int i = 0; i < 8; i++) begin
+      lone[i] = source.place_at(generator.sparse(1, 0, 40, -128, 127), base + 64 + 8 * i + 1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      split[i] = source.place_at(generator.span(0, 20), base + 128 + 8 * i);
+    end
+    source.next_free = base + 192;
+
+    // Alternate clear and accumulate on one accumulator, so a flag taken from the wrong pass changes the sum
+    for (int p = 0; p < SLOTS; p++) begin
+      source.send_context(8'hFF, p, 6, p % 2 == 0);
+      source.send_descriptor(0, p, activation[p % 4]);
+      for (int t = 0; t < TILES; t++) begin
+        source.send_descriptor(t + 1, p, ((p + t) % 3 == 0 && p < SLOTS - 1) ? split[(p + t) % 2] : lone[(p + t) % 8]);
+      end
     end
     source.send_run(16, 16'hFFFF);
     wait_results();
