@@ -121,8 +121,12 @@ clock-skew:
 	echo "CLOCK SKEW PASS"
 
 # Faulty inputs, each of which one of the checks above must fail
+# SIMS_CASES picks groups of cases (scan, reset, timing), all of them when empty.
+SIMS_CASES ?=
+
 test-sims: $(SIMS_CELL_MODELS)
 	SIMS_MAKE="$(MAKE) --no-print-directory -C $(SIMS_ROOT) -f $(abspath $(firstword $(MAKEFILE_LIST)))" \
 	  SIMS_BUILD=$(SIMS_BUILD) SCAN_TILE_NETLIST=$(SCAN_TILE_NETLIST) SCAN_TILE_CHAINS=$(SCAN_TILE_CHAINS) \
+	  SCAN_COLUMN_NETLIST=$(SCAN_COLUMN_NETLIST) SCAN_COLUMN_CHAINS=$(SCAN_COLUMN_CHAINS) \
 	  FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) FLAT_COLUMN_SPEF=$(FLAT_COLUMN_SPEF) \
-	  $(SIMS_ROOT)/tests/cases/sims/run_cases.sh
+	  $(SIMS_ROOT)/tests/cases/sims/run_cases.sh $(SIMS_CASES)

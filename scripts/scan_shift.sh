@@ -55,44 +55,62 @@ for file in "${inputs[@]}"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 
-# Read the tile's chain lengths
+# Read the tile's chain lengths and end inverters
 # Each header line gives a chain's flop count, and the rows below must list as many.
-declare -a tile_length
+declare -a tile_length tile_inverter
 for ((chain = 0; chain < 8; chain++)); do
-  header=$(grep -E "^# chain $chain: [0-9]+ flops" "$tile_chains" | head -n 1)
+  header=$(grep -E "^# chain $chain: [0-9]+ flops, inverter at the end: [01]$" "$tile_chains" | head -n 1)
   count=$(sed -E 's/^# chain [0-9]+: ([0-9]+) flops.*/\1/' <<< "$header")
+  inverter=$(sed -E 's/.*inverter at the end: ([01])$/\1/' <<< "$header")
   rows=$(awk -v chain=$chain '$1 == chain && $2 ~ /^[0-9]+$/ { count++ } END { print count + 0 }' "$tile_chains")
-  if [ -z "$count" ] || [ "$count" -ne "$rows" ]; then
-    fail "tile chain $chain: header gives '${count}' flops, $rows rows listed in $tile_chains"
+  if [ -z "$header" ] || [ "$count" -ne "$rows" ]; then
+    fail "tile chain $chain: header gives '${count}' flops and inverter '${inverter}', $rows rows listed in $tile_chains"
   fi
   tile_length[chain]=$count
+  tile_inverter[chain]=$inverter
 done
-unread=$(grep -cvE '^(# chain|[0-7] [0-9]+ [^ ]+$)' "$tile_chains")
+unread=$(grep -cvE '^(# chain position flop$|# chain [0-7]: |[0-7] [0-9]+ [^ ]+$)' "$tile_chains")
 [ "$unread" -eq 0 ] || fail "$unread lines of $tile_chains not understood"
-say "tile chains from $tile_chains: ${tile_length[*]} flops"
+say "tile chains from $tile_chains: ${tile_length[*]} flops, end inverters ${tile_inverter[*]}"
 
 # Add the column's own part of each chain
 # Chains 0 to 7 run through all eight tiles before the column's registers, and chain 8
 # holds the column's clk_fabric registers alone.
-declare -a length
+declare -a length stages
 if [ "$level" = tile ]; then
-  length=("${tile_length[@]}")
+  for ((chain = 0; chain < 8; chain++)); do
+    length[chain]=${tile_length[chain]}
+    stages[chain]=$((tile_length[chain] + tile_inverter[chain]))
+  done
 else
   for ((chain = 0; chain < 9; chain++)); do
     row=$(awk -v chain=$chain '!/^#/ && $1 == chain' "$column_chains")
-    read -r _ count _ names <<< "$row"
+    read -r _ count inverter names <<< "$row"
     listed=$(wc -w <<< "$names")
-    if [ -z "$row" ] || [ "$count" -ne "$listed" ]; then
-      fail "column chain $chain: '${count:-}' flops with $listed names in $column_chains"
+    if [ -z "$row" ] || [ "$(wc -l <<< "$row")" -ne 1 ] || ! [[ "$count" =~ ^[0-9]+$ && "$inverter" =~ ^[01]$ ]] || [ "$count" -ne "$listed" ]; then
+      fail "column chain $chain: '${count:-}' flops, inverter '${inverter:-}', $listed names in $column_chains"
     fi
     if [ $chain -lt 8 ]; then
       length[chain]=$((8 * tile_length[chain] + count))
+      stages[chain]=$((8 * (tile_length[chain] + tile_inverter[chain]) + count + inverter))
     else
       length[chain]=$count
+      stages[chain]=$((count + inverter))
     fi
   done
+  unread=$(grep -cvE '^(# chain flops inverter |[0-8] [0-9]+ [01]( [^ ]+)*$)' "$column_chains")
+  [ "$unread" -eq 0 ] || fail "$unread lines of $column_chains not understood"
   say "column chains from $column_chains: ${length[*]} flops"
 fi
+
+# Work out each chain's polarity
+# Every scan flop drives the next from its inverting output (QN), so a chain inverts when
+# its flops and end inverters add up to an odd number.
+declare -a invert
+for ((chain = 0; chain < chains; chain++)); do
+  invert[chain]=$((stages[chain] % 2))
+done
+say "$level chain polarities (1 inverts): ${invert[*]}"
 
 # Write the file list and the chain lengths for the bench
 {
@@ -109,6 +127,7 @@ fi
   echo "+pattern=$pattern_bits"
   for ((chain = 0; chain < chains; chain++)); do
     echo "+length$chain=${length[chain]}"
+    echo "+invert$chain=${invert[chain]}"
   done
 } > "$files"
 
@@ -130,5 +149,5 @@ elif [ $status -ne 0 ] || [ "$verdict" != "SCAN SHIFT PASS" ]; then
   grep -E '^(ERROR|Error|error)' "$log" | head -n 5
   fail "simulation ended with exit $status and '${verdict:-no verdict}' after $seconds s, see $log"
 fi
-say "PASS $level: $chains chains shifted $pattern_bits bits unchanged in $seconds s, log in $log"
+say "PASS $level: $chains chains shifted $pattern_bits bits end to end in $seconds s, log in $log"
 echo "SCAN SHIFT PASS"

@@ -69,13 +69,14 @@ module scan_shift_tb;
   always #(HalfPeriod) clk_fabric = ~clk_fabric;
 
   int   length [Chains];
+  int   invert [Chains];
   int   pattern_bits = 256;
   int   cycles;
   logic sent [Chains][$];
   logic seen [Chains][$];
   logic [30:0] lfsr [Chains];
 
-  // Read the chain lengths
+  // Read the chain lengths and polarities
   initial begin
     int missing;
     int longest;
@@ -87,11 +88,15 @@ module scan_shift_tb;
         $display("scan_shift: no length for chain %0d (+length%0d=N)", chain, chain);
         missing++;
       end
+      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain]) || !(invert[chain] inside {0, 1})) begin
+        $display("scan_shift: no polarity for chain %0d (+invert%0d=0|1)", chain, chain);
+        missing++;
+      end
       longest = length[chain] > longest ? length[chain] : longest;
       lfsr[chain] = 31'h1234567 + 31'(chain) * 31'h0badc0d;
     end
     if (missing > 0 || pattern_bits < 32) begin
-      $error("scan_shift: cannot run without every chain length and at least 32 pattern bits");
+      $error("scan_shift: cannot run without every chain length and polarity and at least 32 pattern bits");
       $display("SCAN SHIFT FAIL");
       $finish;
     end
@@ -126,7 +131,7 @@ module scan_shift_tb;
 
   // Compare each chain's output with its input
   // The flops start unknown, so the first known output gives the chain's length. The bits
-  // that follow must be those sent, neither inverted nor shifted.
+  // that follow must be those sent, complemented on a chain of odd polarity and never shifted.
   task automatic judge();
     int failed = 0;
     for (int chain = 0; chain < Chains; chain++) begin
@@ -141,7 +146,7 @@ module scan_shift_tb;
         end
       end
       for (int index = length[chain]; index < length[chain] + pattern_bits; index++) begin
-        logic expected = sent[chain][index - length[chain]];
+        logic expected = sent[chain][index - length[chain]] ^ invert[chain][0];
         if (seen[chain][index] !== expected) begin
           errors++;
           if (first_error < 0) begin
@@ -153,12 +158,12 @@ module scan_shift_tb;
         end
       end
       if (first_known == length[chain] && errors == 0) begin
-        $display("scan_shift: chain %0d PASS, %0d flops, %0d bits through unchanged",
-                 chain, length[chain], pattern_bits);
+        $display("scan_shift: chain %0d PASS, %0d flops, %0d bits through %s",
+                 chain, length[chain], pattern_bits, invert[chain] ? "inverted" : "unchanged");
       end else begin
         failed++;
-        $display("scan_shift: chain %0d FAIL, %0d flops expected, %s, %0d of %0d bits wrong (%0d inverted), first wrong bit %0d",
-                 chain, length[chain],
+        $display("scan_shift: chain %0d FAIL, %0d flops %s expected, %s, %0d of %0d bits wrong (%0d inverted), first wrong bit %0d",
+                 chain, length[chain], invert[chain] ? "inverting" : "non-inverting",
                  first_known < 0 ? "output never known" : $sformatf("first known output after %0d cycles", first_known),
                  errors, pattern_bits, inverted, first_error);
       end
