@@ -38,6 +38,12 @@ define synth_level
 	@cat $(4)/summary.rpt
 endef
 
+# Scripts of the place-and-route tool's own commands for the column
+# The column's stage scripts source them through these variables.
+PNR_COLUMN_SETTINGS = $(TOOLS_DIR)/pnr_settings.tcl
+PNR_COLUMN_ROUTED_REPAIR = $(TOOLS_DIR)/routed_repair.tcl
+PNR_COLUMN_HOOKS = TOOL_SETTINGS_TCL=$(PNR_COLUMN_SETTINGS) ROUTED_REPAIR_TCL=$(PNR_COLUMN_ROUTED_REPAIR)
+
 # Run targets of the stock flow with the place-and-route tool
 # $(call pnr_flow,CONFIG,RESULTS_DIR,TARGETS,VARIABLES) takes the netlist and SDC that
 # RESULTS_DIR already holds as 1_2_yosys.v and 1_2_yosys.sdc, so the flow never synthesizes.
