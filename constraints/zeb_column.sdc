@@ -74,17 +74,23 @@ set_output_delay {*}$fabric_outside -min 0 $stream_outputs
 
 # Scan chains
 # Chains 0 to 7 enter u_tile0 right below the north edge, and chain 8 holds the clk_fabric
-# registers. Their outside is 60% of the period, as at the tile pins.
+# registers. A scan input of chains 0 to 7 runs straight to a u_tile0 pin, whose own
+# constraints keep 40% of the period inside the tile, so the outside gets 40% and the wire
+# from the north edge to the tile the 20% between. Scan outputs leave column registers and
+# keep 60% outside, as at the tile pins.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_in_budget [expr {0.4 * $core_period}]
 set core_scan_budget [expr {0.6 * $core_period}]
-set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -max $core_scan_in_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
+# Scan input 8 has the same budget as the others, as the sign-off port limits give one for all.
+set fabric_scan_in_budget [expr {0.4 * $fabric_period}]
 set fabric_scan_budget [expr {0.6 * $fabric_period}]
-set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric_outside -max $fabric_scan_in_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]

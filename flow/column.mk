@@ -16,7 +16,7 @@ COLUMN_TILE_LIB ?= $(COLUMN_ROOT)/build/zeb_tile/views/zeb_tile_ss.lib
 COLUMN_SRAM_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 COLUMN_TILE_VIEWS = $(wildcard $(COLUMN_ROOT)/build/zeb_tile/views/*)
 
-column_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_RESULTS),$(1),COLUMN_BUILD=$(COLUMN_BUILD) SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) SDC_FILE=$(abspath $(COLUMN_SDC)))
+column_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_RESULTS),$(1),COLUMN_BUILD=$(COLUMN_BUILD) SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) SDC_FILE=$(abspath $(COLUMN_SDC)) $(PNR_COLUMN_HOOKS))
 
 .PHONY: column-synth column-floorplan column-place column-def column-cts column-grt column-route column-final column-clean
 
@@ -47,7 +47,8 @@ $(COLUMN_RESULTS)/2_floorplan.odb: $(COLUMN_RESULTS)/1_2_yosys.v $(COLUMN_RESULT
     $(COLUMN_CONFIG) $(COLUMN_TILE_VIEWS) $(COLUMN_SCRIPTS)/geometry.tcl $(COLUMN_SCRIPTS)/outline.tcl \
     $(COLUMN_SCRIPTS)/pins.tcl $(COLUMN_SCRIPTS)/macro_place.tcl $(COLUMN_SCRIPTS)/regions.tcl \
     $(COLUMN_SCRIPTS)/tapcell.tcl $(COLUMN_SCRIPTS)/pdn.tcl $(COLUMN_SCRIPTS)/scan_swap.tcl \
-    $(COLUMN_COMMON)/scan_swap.tcl $(COLUMN_COMMON)/set_rc.tcl $(COLUMN_SCRIPTS)/set_rc.tcl
+    $(COLUMN_COMMON)/scan_swap.tcl $(COLUMN_COMMON)/set_rc.tcl $(COLUMN_SCRIPTS)/set_rc.tcl \
+    $(PNR_COLUMN_SETTINGS)
 	$(call column_flow,do-1_synth do-floorplan)
 
 # Placement and scan stitching
@@ -73,13 +74,14 @@ $(COLUMN_RESULTS)/4_cts.odb: $(COLUMN_RESULTS)/3_place.odb $(COLUMN_SCRIPTS)/cts
 column-grt: $(COLUMN_RESULTS)/5_1_grt.odb
 
 $(COLUMN_RESULTS)/5_1_grt.odb: $(COLUMN_RESULTS)/4_cts.odb $(COLUMN_SCRIPTS)/fastroute.tcl \
-    $(COLUMN_SCRIPTS)/grt_repair.tcl
+    $(COLUMN_SCRIPTS)/grt_repair.tcl $(PNR_COLUMN_SETTINGS)
 	$(call column_flow,do-grt)
 
 # Routing
 column-route: $(COLUMN_RESULTS)/5_route.odb
 
-$(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb $(COLUMN_SCRIPTS)/route_cleanup.tcl
+$(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb $(COLUMN_SCRIPTS)/route_cleanup.tcl \
+    $(PNR_COLUMN_ROUTED_REPAIR)
 	$(call column_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Fill, reports and GDS

@@ -1,14 +1,15 @@
 include = "signoff/zeb_column.limits.toml"
 design = "designs/zeb_column.json"
 
-# Folder of the hardened tile's LEF and Liberty views
+# Folders of the hardened tile's LEF and Liberty views and of the column's layout
 [vars]
 tile_views = "build/zeb_tile/views"
+column_results = "build/zeb_column/results/asap7/zeb_column/base"
 
 [files]
-synth = "build/zeb_column/results/asap7/zeb_column/base/1_2_yosys.v"
-def = "build/zeb_column/results/asap7/zeb_column/base/6_final.def"
-gds = "build/zeb_column/results/asap7/zeb_column/base/6_final.gds"
+synth = "$column_results/1_2_yosys.v"
+def = "$column_results/6_final.def"
+gds = "$column_results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,10 +36,10 @@ output_pct = [0.0, 38.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# Scan ports, 60% of the period outside
+# Scan ports, 40% of the period outside at the inputs, which reach u_tile0's pins, and 60% at the outputs
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0.0, 60.0]
+input_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

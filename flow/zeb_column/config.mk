@@ -85,5 +85,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COLUMN_FLOW_DIR)/grt_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(COLUMN_FLOW_DIR)/route_cleanup.tcl
 
+# Repair on the extracted routes
+# Setup is repaired 40 ps past zero, because the sign-off extraction read the long crossbar
+# wires into the broadcast head up to 40 ps slower than the router's own. Slew and load get
+# no margin there, since every extra buffer on a routed trunk costs a detour.
+export ROUTED_ROUNDS = 6
+export ROUTED_SETUP_MARGIN = 40
+export ROUTED_HOLD_MARGIN = 10
+export ROUTED_SLEW_MARGIN = 0
+
 # Reports
 export PRE_FINAL_REPORT_TCL = $(COLUMN_FLOW_DIR)/final_rc.tcl

@@ -199,5 +199,28 @@ foreach chain $chains {
     [[$iterm getInst] getName] [get_property $pin arrival_max_rise] $target]
 }
 
+# Clock the broadcast head's data registers one buffer late
+# They take the activation stream from banks at the far end of the column, the longest
+# crossbar paths, while their outputs had some 70 ps to spare into u_tile0's broadcast
+# pins. A buffer on each leaf net moves their capture edge later by its delay, and the
+# repair below mends any hold path into them that this makes too short.
+set head_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_broadcast_head\.bc_(data|tag|valid)} [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict lappend head_leaves [[$clock_pin getNet] getName] [$inst getName]/CLK
+    }
+  }
+}
+set head_count 0
+dict for {net_name pins} $head_leaves {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -buffer_name clock_head_delay_$head_count -net_name clock_head_delay_${head_count}_net
+  incr head_count
+}
+detailed_placement
+utl::info FLW 962 "Column clock: $head_count delay buffers on the broadcast head's leaf nets."
+
 # Repair with the tree built
 source [file join [file dirname [info script]] .. common post_cts.tcl]

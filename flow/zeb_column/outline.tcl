@@ -2,6 +2,15 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 
+# Take the place-and-route tool's own settings
+# The tool gives them in TOOL_SETTINGS_TCL, and the database keeps them for later stages.
+if {![info exists ::env(TOOL_SETTINGS_TCL)]} {
+  utl::error FLW 961 "TOOL_SETTINGS_TCL is not set; the tool include gives it, empty where the tool needs none."
+}
+if {$::env(TOOL_SETTINGS_TCL) ne ""} {
+  source $::env(TOOL_SETTINGS_TCL)
+}
+
 # Sum the instance area, flops at their scan twins' size
 set cell_area 0.0
 set macro_area 0.0

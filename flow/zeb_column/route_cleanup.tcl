@@ -1,5 +1,14 @@
 # Router clean-up
 
+# Repair timing and limits on the extracted routes
+# The step belongs to the place-and-route tool, which gives the script in ROUTED_REPAIR_TCL.
+if {![info exists ::env(ROUTED_REPAIR_TCL)]} {
+  utl::error FLW 960 "ROUTED_REPAIR_TCL is not set; the tool include gives it, empty where the tool needs none."
+}
+if {$::env(ROUTED_REPAIR_TCL) ne ""} {
+  source $::env(ROUTED_REPAIR_TCL)
+}
+
 # Route the nets of any leftover violation again
 # The wide trunk wires of the clock can end a full route with a spacing fault or two beside
 # the tiles' east strip. Their nets are unrouted and routed again on their own, which
