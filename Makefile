@@ -11,6 +11,7 @@ include flow/checks.mk
 include flow/sims.mk
 
 .PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column picture \
+  congestion-map own-checks \
   early ci ci-bench ci-flow handoff clean
 
 all: tile column
@@ -66,8 +67,11 @@ bench:
 	done; \
 	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
-# Sign-off of each level
-signoff: signoff-tile signoff-column
+# Sign-off of each level, then the project's own scripts on the routed levels
+signoff: signoff-tile signoff-column own-checks
+
+own-checks: column-final cell-models
+	$(MAKE) --no-print-directory scan-sim-tile scan-sim-column reset-xcheck flat-timing clock-skew check-targets
 
 signoff-tile: tile
 	signoff run signoff/zeb_tile.toml -j 8 --out $(BUILD)/signoff/zeb_tile
@@ -93,7 +97,7 @@ ci: ci-bench ci-flow
 
 ci-bench:
 	python3 scripts/write_designs.py --check
-	signoff run signoff/zeb_column.toml -j 12 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/zeb_column.toml -j 12 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
 
 ci-flow: tile-final tile-views tile-def check-flow-tile equiv-tile \
   column-final column-def check-flow-column equiv-column early check-targets
@@ -107,3 +111,8 @@ picture: column-final
 	  PICTURE_LEFS="$(TILE_VIEWS)/zeb_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  PICTURE_WIDTH=120 PICTURE_PNG=runs/zeb_column.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# Congestion map of the column's global routes on the trunk layers, for the review
+congestion-map: column-final
+	python3 scripts/congestion_map.py --def $(COLUMN_RESULTS)/6_final.def --guides $(COLUMN_RESULTS)/route.guide \
+	  --layers "M4 M5 M6 M7" --png runs/zeb_column_congestion.png
