@@ -12,6 +12,13 @@ foreach lef_file [split [string trim $::env(PICTURE_LEFS)]] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw it
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Draw the cells and the top signal layer alone
+# M7 carries the crossbar trunks. The lower layers cover the whole die at this scale and
+# hide the floorplan.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Misc/Instances/Names false}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
 puts "layout_picture.tcl: wrote $::env(PICTURE_PNG)"
