@@ -830,6 +830,13 @@ result registers to a result pin. The insertion delay of ``clk_fabric`` is
 added to the fill paths and taken from the result paths, which is why its tree
 is kept short in the north strip.
 
+The scan inputs of chains 0 to 7 run from the north edge straight to the
+``scan_in`` pins of ``u_tile0``, which keep 40% of the period inside the
+tile like every tile input. The column therefore gives them 40% of the
+period (284 ps) outside and leaves 20% for the wire to the tile. Scan
+outputs leave column registers and keep 60% outside. These budgets matter
+only in the functional mode, because shifting runs at 10 ns.
+
 Sizing of W
 -----------
 
@@ -985,3 +992,12 @@ The other checks are listed below.
 The results of each run are kept in the runs table. The figures of this page
 marked to be measured are entered there once the run that gives them has
 been made.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b966fc2, the last commit that changes ``rtl/``.
+The routed runs of both levels, the sign-off runs and the review runs were
+made on that RTL. From the freeze on, CI measures the testbench's line and
+branch coverage, and any change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit message.

@@ -119,3 +119,69 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - not read
      - column-route-3
+   * - zeb_tile_signoff
+     - 9efde3b
+     - zeb_tile
+     - whole sign-off, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 9,685
+     - tile-signoff
+   * - column-select-lanes
+     - 604d60b and changes
+     - zeb_column
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 503,185 tracks at the first routes
+     - -
+     - -
+     - column-route-4
+   * - column-scan-budget
+     - d582c74 and changes
+     - zeb_column
+     - GDS
+     - -26.4 (sign-off)
+     - -59
+     - +8.6
+     - 0
+     - 0
+     - not read
+     - column-route-4
+   * - column-no-cures
+     - d582c74 and changes
+     - zeb_column
+     - GDS
+     - -31.3 (sign-off)
+     - -369
+     - +9.4
+     - 0
+     - 0
+     - not read
+     - column-route-4
+   * - column-route-margin
+     - d582c74 and changes
+     - zeb_column
+     - GDS
+     - -11.6 (sign-off)
+     - -71
+     - +6.3
+     - 0
+     - 0
+     - not read
+     - column-route-4
+   * - column-route-4
+     - e4ec593
+     - zeb_column
+     - GDS, whole sign-off
+     - +16.5 (sign-off)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 10,712 (148,515 with macros)
+     - column-route-4

@@ -62,3 +62,57 @@ A run of the figure checks with ``--record`` on the same layout
 (``zeb_tile_record``: size, placement, slack, power and ir, all passing)
 wrote that row: 37,803 cells at synthesis, 9,685 um2 of cells, 18.5 mW,
 setup +19.1 ps and hold +6.2 ps.
+
+Whole run that passes
+---------------------
+
+``signoff run signoff/zeb_tile.toml -j 4`` (run ``zeb_tile_signoff``) at
+commit 9efde3b, on the tile rebuilt from RTL to GDS with ``make tile-final
+tile-views`` at commit 604d60b. The tile's RTL, constraints and layout
+scripts are the same at both commits. It took 33 minutes and ended with
+SIGNOFF PASS. A first whole run at d582c74 had passed every check but
+``record``, which found ten figures missing from ``runs/signoff.csv`` (the
+bench, wire length and constraint counts). Runs with ``--record`` of the
+bench, routing, constraint and exception checks wrote them, and the table
+was committed before this run.
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   macros       the layout holds no macro
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  design       14 of 14 items passed
+  PASS  equiv        5 of 5 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  crossings    3 of 3 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  slack        30 of 30 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS zeb_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its figures equal those recorded from the earlier run: setup +19.1 ps at SS, hold
++6.2 ps at FF, 37,803 cells at synthesis, 9,685 um2 of cells and 18.5 mW.
