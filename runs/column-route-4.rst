@@ -86,3 +86,78 @@ route 3, which were then removed::
 The last layout's global route ends with 202 gcell edges over the adjusted
 capacity by one track each and none over the real capacity, and detailed
 routing with no violation. Its design area is 149,022 um2 at 63%.
+
+The project's own scripts on this layout (``make own-checks``): flat timing
+passes at SS and FF in both modes (worst setup +64.6 ps on the broadcast
+head into ``u_tile0``, worst hold +38.9 ps on a stream register into
+``u_tile3``), the scan shift passes all nine chains, the reset simulation
+passes and the target checks pass. The flat clock check fails::
+
+  clock_skew: ss func/tile: 137320 sinks, 608.5 to 633.1 ps
+  clock_skew: ss func/column: 9755 sinks, 567.5 to 673.0 ps
+  clock_skew: ss func/sram: 16 sinks, 565.9 to 626.1 ps
+  clock_skew: PASS skew: 107.1 ps over 147091 sinks, limit 120 ps
+  clock_skew: FAIL insertion: 673.0 ps at g_weight[1].u_feeder.issued[2]$_DFFE_PP_/CLK, limit 650 ps, 2363 sinks over it
+
+In route 3 the insertion delay was 634.9 ps and the skew 73.5 ps. The
+late sinks are the 2,363 registers of the feeders and arbiters on the middle
+row tree, which now clocks about 100 ps after the column's other registers.
+A change of the row trunk's delay step did not move it, since one delay
+buffer is the least that the step can add. Tapping the middle row ahead of
+that buffer, or splitting its tree, is the next change. It stands in
+``signoff/pending``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/zeb_column.toml -j 8 -D column_results=...`` (run
+``column-route-4-signoff``) on this layout, built from the working tree that
+became commit e4ec593 and identical to the layout that ``make column-final``
+rebuilds at that commit (same final DEF, byte for byte). It took 61
+minutes, most of it in DRC, while other runs shared the machine. Every check
+passed but ``record``, because ``runs/signoff.csv`` had no row for the
+column yet::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  design       14 of 14 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  power        4 of 4 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        1 of 1 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed
+  SIGNOFF FAIL zeb_column (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+A run of the figure checks with ``--record`` on the same layout (bench,
+size, placement, slack, power, ir, routing, constrained and exceptions)
+then wrote the column's figures into ``runs/signoff.csv``. IR drop at the
+top is 0.83% on VSS and 0.78% on VDD against its 2.0% share, power 307.9 mW
+at the workload with each tile counted at its own 18.5 mW (estimates, since
+the SRAMs have a typical view and a stated 2.5 mW only). A whole run that
+compares the recorded figures has not been made.
