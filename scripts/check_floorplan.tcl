@@ -17,8 +17,26 @@ proc setting {name} {
   return [string trim $::env($name)]
 }
 
+set ::asked_run {}
+
+# Give the keys of CHECK_KEYS, separated by commas or spaces
+proc asked_keys {} {
+  if {![info exists ::env(CHECK_KEYS)]} {
+    return {}
+  }
+  return [string map {, " "} [string trim $::env(CHECK_KEYS)]]
+}
+
 # Run one check, and count an error inside it as a failure
+# With CHECK_KEYS given, only the checks it names run, and each named one must.
 proc check {key body} {
+  if {[llength [asked_keys]] > 0} {
+    if {[lsearch -exact [asked_keys] $key] < 0} {
+      puts "NOT RUN $key: not asked for this layout"
+      return
+    }
+    lappend ::asked_run $key
+  }
   set ::verdict ""
   if {[catch {uplevel #0 $body} message]} {
     set ::verdict [list FAIL $message]
@@ -39,6 +57,16 @@ proc verdict {ok text} {
 }
 
 proc finish {} {
+  # Fail every asked key that no check ran
+  if {[llength [asked_keys]] > 0} {
+    foreach key [asked_keys] {
+      if {[lsearch -exact $::asked_run $key] < 0} {
+        puts "FAIL $key: asked for but not run on this level"
+        incr ::checked
+        incr ::failed
+      }
+    }
+  }
   say "$::level: $::checked checks, $::failed failed"
   exit [expr {$::failed > 0 || $::checked == 0}]
 }

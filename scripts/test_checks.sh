@@ -90,20 +90,32 @@ for level in $levels; do
   fi
 
   # Good layouts must pass
-  for check in floorplan cells; do
-    kind=$([ $check = floorplan ] && echo placed || echo final)
+  # The floorplan check also reads the routed layout, which shows the pin alignment of the
+  # tile array from the routed database.
+  for run in floorplan:placed floorplan:final cells:final; do
+    check=${run%%:*}
+    kind=${run#*:}
     input=${layout[$level:$kind]}
-    log=$work/${level}_good_$check.log
+    log=$work/${level}_good_${check}_$kind.log
+    # The faulty cases start from the placed layout for the floorplan and the final one for cells
+    case_input=$([ "$run" = floorplan:final ] && echo 0 || echo 1)
     if [ ! -r "$input" ]; then
       fail "$level: no $kind layout $input"
-      good_failures[$level:$check]=missing
+      [ $case_input -eq 1 ] && good_failures[$level:$check]=missing
       continue
     fi
-    run_check $check "$input" "$log"
+    # The routed layout holds no blockages, so only its pins, ports and instances are read
+    keys=""
+    if [ "$run" = floorplan:final ]; then
+      keys=$([ $level = zeb_tile ] && echo "input,pins_aligned,pins_east,ports,layers,power_pins" \
+        || echo "input,ports_north,tiles,layers")
+    fi
+    run_check $check "$input" "$log" CHECK_KEYS="$keys"
     status=$?
-    grep -E '^(PASS|FAIL) ' "$log" | sed "s/^/test_checks:   /"
-    good_failures[$level:$check]=$(failing_keys "$log")
-    if [ $status -eq 0 ] && [ -z "${good_failures[$level:$check]}" ]; then
+    grep -E '^(PASS|FAIL|NOT RUN) ' "$log" | sed "s/^/test_checks:   /"
+    failures=$(failing_keys "$log")
+    [ $case_input -eq 1 ] && good_failures[$level:$check]=$failures
+    if [ $status -eq 0 ] && [ -z "$failures" ]; then
       pass "$level: check_$check passes on $input"
     else
       fail "$level: check_$check fails on the good layout $input (see $log)"

@@ -217,7 +217,7 @@ switch $edit {
     set inst [find_inst u_tile6]
     set box [$inst getBBox]
     $inst setPlacementStatus PLACED
-    $inst setLocation [$box xMin] [expr {[$box yMin] - [to_dbu 1.0]}]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - [to_dbu 2.0]}]
   }
   port_east {
     set box [port_box "result_data\[0\]"]
