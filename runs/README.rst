@@ -177,7 +177,7 @@ report or the named sign-off run gives it. Records of the runs are the
    * - column-route-4
      - e4ec593
      - zeb_column
-     - GDS, whole sign-off with 29 checks passed and record failed
+     - GDS, whole sign-off: SIGNOFF PASS at 2d9c888 (before it, 29 passed and record failed)
      - +16.5 (sign-off)
      - 0
      - +5.6

@@ -159,5 +159,48 @@ size, placement, slack, power, ir, routing, constrained and exceptions)
 then wrote the column's figures into ``runs/signoff.csv``. IR drop at the
 top is 0.83% on VSS and 0.78% on VDD against its 2.0% share, power 307.9 mW
 at the workload with each tile counted at its own 18.5 mW (estimates, since
-the SRAMs have a typical view and a stated 2.5 mW only). A whole run that
-compares the recorded figures has not been made.
+the SRAMs have a typical view and a stated 2.5 mW only).
+
+A second whole run, ``signoff run signoff/zeb_column.toml -j 10`` at commit
+2d9c888 on the same layout as rebuilt by ``make column-final`` (run
+``zeb_column_signoff``), compared the recorded figures and ended with
+SIGNOFF PASS after 59 minutes::
+
+  PASS  lock         2 of 2 items passed
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  design       14 of 14 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  power        4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        1 of 1 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS zeb_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The column is still not signed off, because the project's flat clock check
+fails the insertion limit, as given above.
