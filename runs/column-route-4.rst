@@ -103,8 +103,12 @@ In route 3 the insertion delay was 634.9 ps and the skew 73.5 ps. The
 late sinks are the 2,363 registers of the feeders and arbiters on the middle
 row tree, which now clocks about 100 ps after the column's other registers.
 A change of the row trunk's delay step did not move it, since one delay
-buffer is the least that the step can add. Tapping the middle row ahead of
-that buffer, or splitting its tree, is the next change. It stands in
+buffer is the least that the step can add. A trial that delayed only the
+north half of the row trunk (two buffers there, none on the half with the
+middle row) met the insertion limit at 648.2 ps, but spread the column's
+registers from 514.3 to 648.2 ps and failed the skew limit at 133.9 ps, so
+it was not taken. The middle row's own tree has to become shallower, for
+example split in two, which is the next change. The miss stands in
 ``signoff/pending``.
 
 Whole sign-off run
