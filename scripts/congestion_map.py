@@ -59,6 +59,16 @@ def read_guides(path, units, layers):
         fail(f"{path} holds no guides on {', '.join(layers)}")
 
 
+def spans(low, high, origin, size):
+    """Yield (bin, length) for each bin of the given size that the interval low to high crosses."""
+    position = low
+    while position < high:
+        index = int((position - origin) / size)
+        length = min(high, origin + (index + 1) * size) - position
+        yield index, length
+        position += max(length, 1e-6)
+
+
 def write_png(path, width, height, pixels):
     """Write rows of (r, g, b) tuples as an 8-bit RGB PNG."""
     raw = b"".join(b"\x00" + bytes(channel for pixel in row for channel in pixel) for row in pixels)
@@ -112,27 +122,15 @@ def main():
     # Add up the guide length along each layer's tracks in every bin
     used = {layer: [[0.0] * columns for _ in range(rows)] for layer in layers}
     for layer, x1, y1, x2, y2 in read_guides(arguments.guides, units, set(layers)):
-        vertical = layer in vertical_layers
-        middle_x = (x1 + x2) / 2
-        middle_y = (y1 + y2) / 2
-        if vertical:
-            column = int((middle_x - x_low) / size)
-            position = y1
-            while position < y2:
-                row = int((position - y_low) / size)
-                step = min(y2, y_low + (row + 1) * size) - position
-                if 0 <= row < rows and 0 <= column < columns:
-                    used[layer][row][column] += step
-                position += max(step, 1e-6)
+        if layer in vertical_layers:
+            column = int(((x1 + x2) / 2 - x_low) / size)
+            pieces = [(row, column, length) for row, length in spans(y1, y2, y_low, size)]
         else:
-            row = int((middle_y - y_low) / size)
-            position = x1
-            while position < x2:
-                column = int((position - x_low) / size)
-                step = min(x2, x_low + (column + 1) * size) - position
-                if 0 <= row < rows and 0 <= column < columns:
-                    used[layer][row][column] += step
-                position += max(step, 1e-6)
+            row = int(((y1 + y2) / 2 - y_low) / size)
+            pieces = [(row, column, length) for column, length in spans(x1, x2, x_low, size)]
+        for row, column, length in pieces:
+            if 0 <= row < rows and 0 <= column < columns:
+                used[layer][row][column] += length
 
     # Share of each bin's track length that the guides take, on the fullest layer
     capacity = {}
