@@ -74,7 +74,7 @@ $(COLUMN_RESULTS)/4_cts.odb: $(COLUMN_RESULTS)/3_place.odb $(COLUMN_SCRIPTS)/cts
 column-grt: $(COLUMN_RESULTS)/5_1_grt.odb
 
 $(COLUMN_RESULTS)/5_1_grt.odb: $(COLUMN_RESULTS)/4_cts.odb $(COLUMN_SCRIPTS)/fastroute.tcl \
-    $(COLUMN_SCRIPTS)/grt_repair.tcl $(PNR_COLUMN_SETTINGS)
+    $(COLUMN_SCRIPTS)/grt_repair.tcl
 	$(call column_flow,do-grt)
 
 # Routing

@@ -1,18 +1,9 @@
 # Timing repair on the global routes
 
-# Take the place-and-route tool's own settings
-# The tool gives them in TOOL_SETTINGS_TCL, and the database keeps them for later stages.
-if {![info exists ::env(TOOL_SETTINGS_TCL)]} {
-  utl::error FLW 961 "TOOL_SETTINGS_TCL is not set; the tool include gives it, empty where the tool needs none."
-}
-if {$::env(TOOL_SETTINGS_TCL) ne ""} {
-  source $::env(TOOL_SETTINGS_TCL)
-}
-
-# Repair setup and hold on the routed estimates
-# The stock repair after global routing also buffers every net over the tiles and SRAMs for
-# sharper edges, some 36,000 buffers here, which crowds the band past what routing can take.
-# That step is skipped (SKIP_INCREMENTAL_REPAIR), and timing alone is repaired here.
+# Repair on the routed estimates
+# The stock repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR) for the two
+# steps below, whose margin and order are the column's own. The tool settings that the
+# floorplan stage gave stay in the database.
 estimate_parasitics -global_routing
 
 # Repair slew and load on the routed estimates
