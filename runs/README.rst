@@ -185,3 +185,25 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 10,712 (148,515 with macros)
      - column-route-4
+   * - own-checks
+     - 1945158, on the layout of e4ec593
+     - zeb_column
+     - project scripts on the routed column: insertion delay 673.0 ps fails, the rest pass
+     - +64.6 (flat)
+     - 0 (flat)
+     - +38.9 (flat)
+     - -
+     - -
+     - -
+     - column-route-4
+   * - column-half-row-delay
+     - e4ec593 and changes
+     - zeb_column
+     - GDS, flat clock check: insertion 648.2 ps met, skew 133.9 ps failed, not taken
+     - +19.5 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - column-route-4
