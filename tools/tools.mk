@@ -42,7 +42,9 @@ endef
 # The column's stage scripts source them through these variables.
 PNR_COLUMN_SETTINGS = $(TOOLS_DIR)/pnr_settings.tcl
 PNR_COLUMN_ROUTED_REPAIR = $(TOOLS_DIR)/routed_repair.tcl
-PNR_COLUMN_HOOKS = TOOL_SETTINGS_TCL=$(PNR_COLUMN_SETTINGS) ROUTED_REPAIR_TCL=$(PNR_COLUMN_ROUTED_REPAIR)
+PNR_COLUMN_CTS = $(TOOLS_DIR)/cts_settings.tcl
+PNR_COLUMN_HOOKS = TOOL_SETTINGS_TCL=$(PNR_COLUMN_SETTINGS) ROUTED_REPAIR_TCL=$(PNR_COLUMN_ROUTED_REPAIR) \
+  TOOL_CTS_TCL=$(PNR_COLUMN_CTS)
 
 # Run targets of the stock flow with the place-and-route tool
 # $(call pnr_flow,CONFIG,RESULTS_DIR,TARGETS,VARIABLES) takes the netlist and SDC that
