@@ -67,7 +67,7 @@ $(COLUMN_BUILD)/zeb_column_placed.def: $(COLUMN_RESULTS)/3_place.odb $(COLUMN_CO
 column-cts: $(COLUMN_RESULTS)/4_cts.odb
 
 $(COLUMN_RESULTS)/4_cts.odb: $(COLUMN_RESULTS)/3_place.odb $(COLUMN_SCRIPTS)/cts_pre.tcl \
-    $(COLUMN_SCRIPTS)/cts_post.tcl $(COLUMN_COMMON)/post_cts.tcl
+    $(COLUMN_SCRIPTS)/cts_post.tcl $(COLUMN_COMMON)/post_cts.tcl $(PNR_COLUMN_CTS)
 	$(call column_flow,do-cts)
 
 # Global route alone, to judge congestion before detailed routing

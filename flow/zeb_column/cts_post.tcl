@@ -34,35 +34,39 @@ proc column_mean_arrival {pins} {
 }
 
 # Collect the nets of the row trees
+# Each net maps to the row whose tap it hangs from.
 set tree_nets [dict create]
 set pending {}
 foreach row {0 1 2 3 4 5 6 7} {
   set net [$block findNet clock_row_${row}_net]
   if {$net ne "NULL"} {
-    lappend pending $net
+    lappend pending [list $net $row]
   }
 }
 while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net row
   set pending [lrange $pending 1 end]
-  dict set tree_nets $net 1
+  dict set tree_nets $net $row
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
+      lappend pending [list [[$inst findITerm Y] getNet] $row]
     }
   }
 }
 
-# Find the registers on them
+# Find the registers on them, all together and row by row
 set row_pins {}
+set pins_of_row [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
   if {$net ne "NULL" && [dict exists $tree_nets $net]} {
-    lappend row_pins [get_pins [$inst getName]/CLK]
+    set pin [get_pins [$inst getName]/CLK]
+    lappend row_pins $pin
+    dict lappend pins_of_row [dict get $tree_nets $net] $pin
   }
 }
 
@@ -105,14 +109,52 @@ while {[column_mean_arrival $row_pins] < $target - 15.0 && $delay_count < 12} {
 utl::info FLW 969 [format "Column clock: %d delay buffers on the row trunk, registers at %.1f ps\
   against %.1f ps in the tiles." $delay_count [column_mean_arrival $row_pins] $target]
 
+# Bring an early row up to the others at its tap
+# A row with fewer registers gets a shallower tree: the south row, which takes the sparse
+# rows below it, clocked some 35 ps before the rest. A buffer ahead of the tap of a row
+# more than 20 ps early delays that row alone, up to twice.
+dict for {row pins} $pins_of_row {
+  set tap [$block findInst clock_row_$row]
+  for {set count 0} {$count < 2 && [column_mean_arrival $pins] < $target - 20.0} {incr count} {
+    set name clock_row_${row}_trim_$count
+    set trim [odb::dbInst_create $block [$root getMaster] $name]
+    $trim setLocation {*}[$tap getLocation]
+    $trim setPlacementStatus PLACED
+    set trimmed_net [odb::dbNet_create $block ${name}_net]
+    $trimmed_net setSigType CLOCK
+    set input_net [[$tap findITerm A] getNet]
+    unset_dont_touch [get_cells clock_row_$row]
+    [$tap findITerm A] disconnect
+    [$trim findITerm A] connect $input_net
+    [$trim findITerm Y] connect $trimmed_net
+    [$tap findITerm A] connect $trimmed_net
+    set_dont_touch [get_cells clock_row_$row]
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 973 [format "Column clock: row %d clocks its %d registers at %.1f ps after %d trim\
+    buffers." $row [llength $pins] [column_mean_arrival $pins] $count]
+}
+
 # Hang each SRAM clock pin on the register tree
-# Each SRAM gets a chain of buffers from the nearest tree net that arrives early enough,
-# one buffer every 80 um and the last beside the pin. The SRAM pin is as heavy as a dozen
-# flops, so it never sits on a leaf net itself. Nets behind a clock gate are passed over,
-# since the SRAM must see every edge.
+# Each SRAM gets a chain of buffers, one every 80 um and the last beside the pin, from the
+# nearest tree or row trunk net whose arrival, with some 45 ps for each buffer of the
+# chain, still comes before the registers' time. The delays below then bring the early
+# chains up to it. Where only the nearest net that arrived 90 ps early was taken, the four
+# buffers from the south row's tree to the last bank clocked it 88 ps after the registers'
+# mean. The SRAM pin is as heavy as a dozen flops, so it never sits on a
+# leaf net itself. Nets behind a clock gate are passed over, since the SRAM must see every
+# edge.
 set target [column_mean_arrival $row_pins]
+set stage_delay 45.0
+set source_nets [dict keys $tree_nets]
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_row_(delay_[0-9]+|[0-2]_[0-7])$} [$inst getName]]} {
+    lappend source_nets [[$inst findITerm Y] getNet]
+  }
+}
 set sources {}
-foreach net [dict keys $tree_nets] {
+foreach net $source_nets {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
       set driver [$pin getInst]
@@ -131,19 +173,30 @@ foreach iterm $::column_sram_clock_pins {
   set pin_x [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}]
   set pin_y [$box yMin]
   set best ""
+  set least_late ""
   foreach source $sources {
     lassign $source net x y arrival
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$arrival < $target - 90.0 && ($best eq "" || $distance < [lindex $best 1])} {
-      set best [list $net $distance $x $y]
+    set count [expr {max(1, int(ceil(double($distance) / $step)))}]
+    set predicted [expr {$arrival + $count * $stage_delay}]
+    set candidate [list $net $distance $x $y $count $predicted]
+    if {$predicted <= $target - 10.0 && ($best eq "" || $distance < [lindex $best 1])} {
+      set best $candidate
+    }
+    if {$least_late eq "" || $predicted < [lindex $least_late 5]} {
+      set least_late $candidate
     }
   }
   if {$best eq ""} {
-    utl::error FLW 965 "Column clock: no tree net early enough for [[$iterm getInst] getName]."
+    if {$least_late eq ""} {
+      utl::error FLW 965 "Column clock: no tree net for [[$iterm getInst] getName]."
+    }
+    set best $least_late
+    utl::warn FLW 971 [format "Column clock: no tree net early enough for %s; the nearest to\
+      time gives %.1f ps against %.1f ps." [[$iterm getInst] getName] [lindex $best 5] $target]
   }
-  lassign $best net distance x y
+  lassign $best net distance x y count predicted
   regexp {u_bank_(index|value)([0-7])} [[$iterm getInst] getName] -> kind bank
-  set count [expr {max(1, int(ceil(double($distance) / $step)))}]
   set head ""
   for {set index 1} {$index <= $count} {incr index} {
     set name clock_sram_$kind${bank}_$index
@@ -160,17 +213,19 @@ foreach iterm $::column_sram_clock_pins {
   }
   $iterm connect $net
   lappend chains [list $iterm $head]
+  utl::info FLW 972 [format "Column clock: %s hangs on %s by %d buffers, due at %.1f ps." \
+    [[$iterm getInst] getName] [[[$head findITerm A] getNet] getName] $count $predicted]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the early chains at their heads until each SRAM clocks within 30 ps of the registers
+# Delay the early chains at their heads until each SRAM clocks within 20 ps of the registers
 for {set round 0} {$round < 6} {incr round} {
   set added 0
   foreach chain $chains {
     lassign $chain iterm head
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin arrival_max_rise] >= $target - 30.0} {
+    if {[get_property $pin arrival_max_rise] >= $target - 20.0} {
       continue
     }
     set input [[$head findITerm A] getNet]

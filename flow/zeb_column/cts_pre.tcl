@@ -3,10 +3,12 @@
 set block [ord::get_db_block]
 
 # Trunk settings
-# BUFx16f drives the long trunk wires fastest per micron here. Rows with fewer registers
-# than the limit share the tap of their neighbour towards the middle, so that no row tree
-# is much shallower than the others.
-set ::column_trunk_cell BUFx16f_ASAP7_75t_L
+# BUFx16f drives the long trunk wires fastest per micron here. Every sink waits for the
+# trunk, so its buffers are SLVT: in LVT the port to the tile pins took some 340 ps at SS,
+# over half of the insertion limit, and SLVT buffers come about 48 ps sooner. Rows with
+# fewer registers than the limit share the tap of their neighbour towards the middle, so
+# that no row tree is much shallower than the others.
+set ::column_trunk_cell BUFx16f_ASAP7_75t_SL
 set row_min_sinks 100
 
 proc column_add_buffer {name x y input_net} {
@@ -236,5 +238,14 @@ foreach inst [$block getInsts] {
 set ::env(CTS_ARGS) [list -clk_nets $build_nets -sink_clustering_enable -repair_clock_nets \
   -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L]
+
+# Add the tree builder's own settings
+# The tool gives them in TOOL_CTS_TCL, empty where it needs none.
+if {![info exists ::env(TOOL_CTS_TCL)]} {
+  utl::error FLW 970 "TOOL_CTS_TCL is not set; the tool include gives it, empty where the tool needs none."
+}
+if {$::env(TOOL_CTS_TCL) ne ""} {
+  source $::env(TOOL_CTS_TCL)
+}
 utl::info FLW 964 "Column clock: trunks of [llength $::column_trunk_nets] buffers, trees on\
   [llength $build_nets] nets."
