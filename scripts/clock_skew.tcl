@@ -113,6 +113,26 @@ foreach {label pattern} {u_tile0 u_tile0/* u_tile1 u_tile1/* u_tile2 u_tile2/* u
   }
 }
 
+# Print the column trunk's share: the arrival at each tile's clock pin
+# This is information only; the limits above judge the sinks.
+set pin_arrivals {}
+foreach label {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} {
+  set pin [get_pins -quiet $label/clk_core]
+  if {[llength $pin] == 1} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend pin_arrivals $arrival
+    }
+  }
+}
+if {[llength $pin_arrivals] == 8} {
+  set pin_arrivals [lsort -real $pin_arrivals]
+  skew_say [format "%s tile clock pins: %.1f to %.1f ps" $::flat_label [lindex $pin_arrivals 0] \
+    [lindex $pin_arrivals end]]
+} else {
+  skew_say "$::flat_label tile clock pins: [llength $pin_arrivals] of 8 arrivals read"
+}
+
 if {$::flat_entry eq "skew"} {
   finish
 }
