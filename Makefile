@@ -5,6 +5,7 @@ ROOT := $(abspath .)
 BUILD ?= build
 
 include tools/tools.mk
+include flow/content.mk
 include flow/flow.mk
 -include flow/column.mk
 include flow/checks.mk
@@ -45,7 +46,7 @@ bench-verilator: $(BENCH_DIR)/verilator/zeb_column_tb
 	done; \
 	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
-$(BENCH_DIR)/verilator/zeb_column_tb: $(SIM_MODELS) $(COLUMN_FILES) $(BENCH_FILES)
+$(BENCH_DIR)/verilator/zeb_column_tb: $(call content,$(SIM_MODELS) $(COLUMN_FILES) $(BENCH_FILES))
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module zeb_column_tb -Mdir $(@D)/obj -o ../zeb_column_tb \

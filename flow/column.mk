@@ -23,7 +23,8 @@ column_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_RESULTS),$(1),COLUMN_BUI
 # Synthesis, the tile kept as a black box with its slow view
 column-synth: $(COLUMN_NETLIST)
 
-$(COLUMN_NETLIST): $(COLUMN_FILE_LIST) $(COLUMN_RTL) $(COLUMN_SDC) $(COLUMN_TILE_LIB) $(TOOLS_DIR)/synth.tcl
+$(COLUMN_NETLIST): $(COLUMN_TILE_LIB) \
+    $(call content,$(COLUMN_FILE_LIST) $(COLUMN_RTL) $(COLUMN_SDC) $(TOOLS_DIR)/synth.tcl)
 	@mkdir -p $(@D)
 	@echo "synthesis: zeb_column from $(COLUMN_FILE_LIST) into $(@D)"
 	@cd $(COLUMN_ROOT) && $(SYNTH_CMD) -top zeb_column -filelist $(COLUMN_FILE_LIST) -sdc $(COLUMN_SDC) \
@@ -36,60 +37,60 @@ $(COLUMN_RESULTS)/1_2_yosys.v: $(COLUMN_NETLIST)
 	@mkdir -p $(COLUMN_RESULTS)
 	cp -p $< $@
 
-$(COLUMN_RESULTS)/1_2_yosys.sdc: $(COLUMN_SDC)
+$(COLUMN_RESULTS)/1_2_yosys.sdc: $(call content,$(COLUMN_SDC))
 	@mkdir -p $(COLUMN_RESULTS)
-	cp -p $< $@
+	cp $(COLUMN_SDC) $@
 
 # Outline, macros, pins, scan swap and power grid
 column-floorplan: $(COLUMN_RESULTS)/2_floorplan.odb
 
 $(COLUMN_RESULTS)/2_floorplan.odb: $(COLUMN_RESULTS)/1_2_yosys.v $(COLUMN_RESULTS)/1_2_yosys.sdc \
-    $(COLUMN_CONFIG) $(COLUMN_TILE_VIEWS) $(COLUMN_SCRIPTS)/geometry.tcl $(COLUMN_SCRIPTS)/outline.tcl \
-    $(COLUMN_SCRIPTS)/pins.tcl $(COLUMN_SCRIPTS)/macro_place.tcl $(COLUMN_SCRIPTS)/regions.tcl \
-    $(COLUMN_SCRIPTS)/tapcell.tcl $(COLUMN_SCRIPTS)/pdn.tcl $(COLUMN_SCRIPTS)/scan_swap.tcl \
-    $(COLUMN_COMMON)/scan_swap.tcl $(COLUMN_COMMON)/set_rc.tcl $(COLUMN_SCRIPTS)/set_rc.tcl \
-    $(PNR_COLUMN_SETTINGS)
+    $(COLUMN_TILE_VIEWS) $(call content,$(COLUMN_CONFIG) $(COLUMN_SCRIPTS)/geometry.tcl \
+    $(COLUMN_SCRIPTS)/outline.tcl $(COLUMN_SCRIPTS)/pins.tcl $(COLUMN_SCRIPTS)/macro_place.tcl \
+    $(COLUMN_SCRIPTS)/regions.tcl $(COLUMN_SCRIPTS)/tapcell.tcl $(COLUMN_SCRIPTS)/pdn.tcl \
+    $(COLUMN_SCRIPTS)/scan_swap.tcl $(COLUMN_COMMON)/scan_swap.tcl $(COLUMN_COMMON)/set_rc.tcl \
+    $(COLUMN_SCRIPTS)/set_rc.tcl $(PNR_COLUMN_SETTINGS))
 	$(call column_flow,do-1_synth do-floorplan)
 
 # Placement and scan stitching
 column-place: $(COLUMN_RESULTS)/3_place.odb
 
-$(COLUMN_RESULTS)/3_place.odb: $(COLUMN_RESULTS)/2_floorplan.odb $(COLUMN_SCRIPTS)/scan_stitch.tcl
+$(COLUMN_RESULTS)/3_place.odb: $(COLUMN_RESULTS)/2_floorplan.odb $(call content,$(COLUMN_SCRIPTS)/scan_stitch.tcl)
 	$(call column_flow,do-place)
 
 # Placed DEF for the early sign-off checks
 column-def: $(COLUMN_BUILD)/zeb_column_placed.def
 
-$(COLUMN_BUILD)/zeb_column_placed.def: $(COLUMN_RESULTS)/3_place.odb $(COLUMN_COMMON)/write_def.tcl
+$(COLUMN_BUILD)/zeb_column_placed.def: $(COLUMN_RESULTS)/3_place.odb $(call content,$(COLUMN_COMMON)/write_def.tcl)
 	DEF_INPUT=$< DEF_OUTPUT=$@ $(PNR_CMD) $(COLUMN_COMMON)/write_def.tcl
 
 # Clock trunk, trees and repair
 column-cts: $(COLUMN_RESULTS)/4_cts.odb
 
-$(COLUMN_RESULTS)/4_cts.odb: $(COLUMN_RESULTS)/3_place.odb $(COLUMN_SCRIPTS)/cts_pre.tcl \
-    $(COLUMN_SCRIPTS)/cts_post.tcl $(COLUMN_COMMON)/post_cts.tcl $(PNR_COLUMN_CTS)
+$(COLUMN_RESULTS)/4_cts.odb: $(COLUMN_RESULTS)/3_place.odb $(call content,$(COLUMN_SCRIPTS)/cts_pre.tcl \
+    $(COLUMN_SCRIPTS)/cts_post.tcl $(COLUMN_COMMON)/post_cts.tcl $(PNR_COLUMN_CTS))
 	$(call column_flow,do-cts)
 
 # Global route alone, to judge congestion before detailed routing
 column-grt: $(COLUMN_RESULTS)/5_1_grt.odb
 
-$(COLUMN_RESULTS)/5_1_grt.odb: $(COLUMN_RESULTS)/4_cts.odb $(COLUMN_SCRIPTS)/fastroute.tcl \
-    $(COLUMN_SCRIPTS)/grt_repair.tcl
+$(COLUMN_RESULTS)/5_1_grt.odb: $(COLUMN_RESULTS)/4_cts.odb $(call content,$(COLUMN_SCRIPTS)/fastroute.tcl \
+    $(COLUMN_SCRIPTS)/grt_repair.tcl)
 	$(call column_flow,do-grt)
 
 # Routing
 column-route: $(COLUMN_RESULTS)/5_route.odb
 
-$(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb $(COLUMN_SCRIPTS)/route_cleanup.tcl \
-    $(PNR_COLUMN_ROUTED_REPAIR)
+$(COLUMN_RESULTS)/5_route.odb: $(COLUMN_RESULTS)/5_1_grt.odb $(call content,$(COLUMN_SCRIPTS)/route_cleanup.tcl \
+    $(PNR_COLUMN_ROUTED_REPAIR))
 	$(call column_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Fill, reports and GDS
 column-final: $(COLUMN_RESULTS)/6_final.gds
 
-$(COLUMN_RESULTS)/6_final.gds: $(COLUMN_RESULTS)/5_route.odb $(COLUMN_SCRIPTS)/final_rc.tcl
+$(COLUMN_RESULTS)/6_final.gds: $(COLUMN_RESULTS)/5_route.odb $(call content,$(COLUMN_SCRIPTS)/final_rc.tcl)
 	$(call column_flow,do-finish)
-	$(call column_flow,finish)
+	$(call column_flow,do-gds)
 
 column-clean:
 	rm -rf $(COLUMN_BUILD)/results $(COLUMN_BUILD)/logs $(COLUMN_BUILD)/reports $(COLUMN_BUILD)/objects

@@ -23,37 +23,37 @@ tile_flow = $(call pnr_flow,$(TILE_CONFIG),$(TILE_RESULTS),$(1),TILE_BUILD=$(TIL
 # Synthesis
 tile-synth: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_FILE_LIST) $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl
+$(TILE_NETLIST): $(call content,$(TILE_FILE_LIST) $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl)
 	$(call synth_level,zeb_tile,$(TILE_FILE_LIST),$(TILE_SDC),$(TILE_BUILD)/synth,,$(TILE_STAGES))
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 	@mkdir -p $(TILE_RESULTS)
 	cp -p $< $@
 
-$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+$(TILE_RESULTS)/1_2_yosys.sdc: $(call content,$(TILE_SDC))
 	@mkdir -p $(TILE_RESULTS)
-	cp -p $< $@
+	cp $(TILE_SDC) $@
 
 # Floorplan, scan swap and power grid
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc \
-    $(TILE_CONFIG) $(FLOW_DIR)/zeb_tile/floorplan.tcl $(FLOW_DIR)/zeb_tile/pdn.tcl \
+    $(call content,$(TILE_CONFIG) $(FLOW_DIR)/zeb_tile/floorplan.tcl $(FLOW_DIR)/zeb_tile/pdn.tcl \
     $(FLOW_DIR)/zeb_tile/pdn_strip.tcl \
-    $(FLOW_DIR)/common/scan_swap.tcl $(FLOW_DIR)/common/set_rc.tcl
+    $(FLOW_DIR)/common/scan_swap.tcl $(FLOW_DIR)/common/set_rc.tcl)
 	$(call tile_flow,do-1_synth do-floorplan)
 
 # Pins, placement and scan stitching
 tile-place: $(TILE_RESULTS)/3_place.odb
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(FLOW_DIR)/zeb_tile/pins.tcl \
-    $(FLOW_DIR)/common/scan_stitch.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(call content,$(FLOW_DIR)/zeb_tile/pins.tcl \
+    $(FLOW_DIR)/common/scan_stitch.tcl)
 	$(call tile_flow,do-place)
 
 # Clock tree and repair
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/common/post_cts.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(call content,$(FLOW_DIR)/common/post_cts.tcl)
 	$(call tile_flow,do-cts)
 
 # Routing
@@ -67,7 +67,7 @@ tile-final: $(TILE_RESULTS)/6_final.gds
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 	$(call tile_flow,do-finish)
-	$(call tile_flow,finish)
+	$(call tile_flow,do-gds)
 
 # Hand-off views: abstract, timing at the slow and fast corners, and layout
 TILE_VIEWS ?= $(TILE_BUILD)/views
@@ -75,7 +75,7 @@ TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS)/zeb_tile,.lef _ss.lib _tt.lib _ff.li
 
 tile-views: $(TILE_VIEW_FILES)
 
-$(TILE_VIEWS)/zeb_tile.lef: $(TILE_RESULTS)/6_final.gds $(FLOW_DIR)/zeb_tile/abstract.tcl
+$(TILE_VIEWS)/zeb_tile.lef: $(TILE_RESULTS)/6_final.gds $(call content,$(FLOW_DIR)/zeb_tile/abstract.tcl)
 	VIEW_OUTPUT=$@ $(call tile_flow,run RUN_SCRIPT=$(FLOW_DIR)/zeb_tile/abstract.tcl RUN_LOG_NAME_STEM=7_abstract)
 
 # Each corner is written in a run of its own, from constraints without driving cells.
@@ -83,13 +83,16 @@ tile_view = SDC_VIEWS=1 VIEW_CORNER=$(1) VIEW_LIBRARY=zeb_tile_$(2) VIEW_SDC=$(a
   VIEW_OUTPUT=$(3) $(call tile_flow,run RUN_SCRIPT=$(FLOW_DIR)/common/write_timing_view.tcl \
   RUN_LOG_NAME_STEM=7_view_$(2))
 
-$(TILE_VIEWS)/zeb_tile_ss.lib: $(TILE_RESULTS)/6_final.gds $(TILE_SDC) $(FLOW_DIR)/common/write_timing_view.tcl
+$(TILE_VIEWS)/zeb_tile_ss.lib: $(TILE_RESULTS)/6_final.gds \
+    $(call content,$(TILE_SDC) $(FLOW_DIR)/common/write_timing_view.tcl)
 	$(call tile_view,slow,ss,$@)
 
-$(TILE_VIEWS)/zeb_tile_ff.lib: $(TILE_RESULTS)/6_final.gds $(TILE_SDC) $(FLOW_DIR)/common/write_timing_view.tcl
+$(TILE_VIEWS)/zeb_tile_ff.lib: $(TILE_RESULTS)/6_final.gds \
+    $(call content,$(TILE_SDC) $(FLOW_DIR)/common/write_timing_view.tcl)
 	$(call tile_view,fast,ff,$@)
 
-$(TILE_VIEWS)/zeb_tile_tt.lib: $(TILE_RESULTS)/6_final.gds $(TILE_SDC) $(FLOW_DIR)/common/write_timing_view.tcl
+$(TILE_VIEWS)/zeb_tile_tt.lib: $(TILE_RESULTS)/6_final.gds \
+    $(call content,$(TILE_SDC) $(FLOW_DIR)/common/write_timing_view.tcl)
 	$(call tile_view,typical,tt,$@)
 
 $(TILE_VIEWS)/zeb_tile.gds: $(TILE_RESULTS)/6_final.gds
@@ -99,7 +102,7 @@ $(TILE_VIEWS)/zeb_tile.gds: $(TILE_RESULTS)/6_final.gds
 # Placed DEF for the early sign-off checks
 tile-def: $(TILE_BUILD)/zeb_tile_placed.def
 
-$(TILE_BUILD)/zeb_tile_placed.def: $(TILE_RESULTS)/3_place.odb $(FLOW_DIR)/common/write_def.tcl
+$(TILE_BUILD)/zeb_tile_placed.def: $(TILE_RESULTS)/3_place.odb $(call content,$(FLOW_DIR)/common/write_def.tcl)
 	DEF_INPUT=$< DEF_OUTPUT=$@ $(PNR_CMD) $(FLOW_DIR)/common/write_def.tcl
 
 # Scan chains traced in the final layout against the stitch's report
