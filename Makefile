@@ -13,9 +13,13 @@ include flow/sims.mk
 
 .PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column picture \
   congestion-map own-checks \
-  early ci ci-bench ci-flow handoff clean
+  early ci ci-bench ci-flow clean
 
 all: tile column
+
+# Each level from RTL to GDS, the tile with its hand-off views
+tile: tile-final tile-views tile-def
+column: column-final column-def
 
 # Sources
 TILE_FILES := $(shell grep -v '^\s*$$' rtl/zeb_tile.f)
