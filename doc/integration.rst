@@ -73,7 +73,7 @@ Clocks and resets
      - 709 ps (1.41 GHz). In functional mode only the scan ports are timed
        to it, so its insertion delay inside the column needs no balancing
        with the SoC clock tree. The limit is 650 ps, and the routed column of
-       commit e4ec593 reaches 673 ps at SS on its middle row tree.
+       commit 44e1560 reaches 609.2 ps at SS (run column-route-5).
    * - ``clk_fabric``
      - 1000 ps, asynchronous to ``clk_core``. The fill and result streams
        are timed to it with 380 ps outside the column on each side.

@@ -722,11 +722,17 @@ about 10 ps of each other. A trunk that ran along the column would skew
 neighbouring tiles in the direction of the broadcast hop, and the balanced
 trunk keeps that hop clear of hold trouble.
 
-Each tile adds about 150 ps in its own tree. Below each row tap the column
-registers of the row and the clock pins of its two SRAMs hang on one register
-tree, delayed to arrive with the tile registers. An SRAM clocked straight
-from the tap would be about 150 ps early. ``clk_fabric`` has a small tree of
-its own, kept in the north strip.
+Each tile adds about 255 ps in its own tree at SS. Below each row tap the
+column registers of the row and the clock pins of its two SRAMs hang on one
+register tree, delayed to arrive with the tile registers: buffers at the
+head of the row trunk delay every row, and a row that still clocks over
+20 ps before the tiles gets up to two buffers ahead of its own tap. Rows
+with under 100 registers share their neighbour's tap. Each SRAM hangs on a
+chain of buffers from the nearest tree or trunk net early enough for the
+chain, and early chains are delayed to within 20 ps of the registers. An
+SRAM clocked straight from the tap would be about 150 ps early. The trunk
+buffers are SLVT, since every sink waits for them. ``clk_fabric`` has a
+small tree of its own, kept in the north strip.
 
 .. list-table::
    :header-rows: 1
@@ -734,19 +740,20 @@ its own, kept in the north strip.
 
    * - quantity
      - limit
-     - measured
+     - measured (run column-route-5, commit 44e1560)
    * - skew over the ``clk_core`` sinks of tiles, column and SRAMs, flat
      - 120 ps
-     - to be measured
+     - 106.9 ps at SS, 63.6 ps at FF
    * - insertion delay, flat
      - 650 ps
-     - to be measured
+     - 609.2 ps at SS, 380.4 ps at FF
    * - column trunk to the tile pins
-     - 500 ps
-     - to be measured
+     - 395 ps
+     - 297.4 to 303.8 ps at SS
 
-The budget of the column trunk is the insertion limit less the 150 ps of the
-tile tree.
+The budget of the column trunk is the insertion limit less the 255 ps of the
+tile tree. The latest sinks are the broadcast head's data registers, which
+clock one buffer late on purpose to give the crossbar paths into them time.
 
 Power grid
 ----------

@@ -4,7 +4,7 @@ Review runs
 *Zeballos-CGRA design review* asks for a run for findings R7, R8, R9 and
 R11. Each is given here from the layouts of the runs table: the tile of
 commit 604d60b (signed off as ``zeb_tile_signoff``) and the column of
-commit e4ec593 (``column-route-4``).
+commit 44e1560 (``column-route-5``).
 
 R7, tile utilization
 --------------------
@@ -19,28 +19,28 @@ routing, 68.7% of the core, against the 68% of the specification.
 R8, crossbar trunks on the column's global route
 ------------------------------------------------
 
-The global route of ``column-route-4`` leaves no gcell edge over its
-tracks. 202 edges exceed the adjusted capacity (a quarter of every layer
+The global route of ``column-route-5`` leaves no gcell edge over its
+tracks. 196 edges exceed the adjusted capacity (a quarter of every layer
 held back) by one track each, and the router reports the tightest spot at
-(143.6, 314.6) um, 106% of what detailed routing can fill, with 0.3% of the
+(176.7, 328.3) um, 106% of what detailed routing can fill, with 0.3% of the
 die over 100%. Detailed routing ends with no violation.
 
 =====  ============  ==============  ========  ====================
 layer  direction     global demand   usage     routed wire, um
 =====  ============  ==============  ========  ====================
-M2     horizontal    253,427         9.2%      125,958
-M3     vertical      1,318,917       37.3%     593,750
-M4     horizontal    422,230         16.1%     228,896
-M5     vertical      1,077,085       36.3%     704,034
-M6     horizontal    421,227         18.7%     268,598
-M7     vertical      1,037,026       25.3%     652,895
+M2     horizontal    251,577         9.1%      132,081
+M3     vertical      1,313,582       37.1%     582,353
+M4     horizontal    419,379         15.9%     228,586
+M5     vertical      1,072,797       36.1%     701,871
+M6     horizontal    426,004         18.9%     272,125
+M7     vertical      1,039,741       25.4%     663,543
 =====  ============  ==============  ========  ====================
 
 The map ``runs/zeb_column_congestion.png`` (written by ``make
 congestion-map`` from the route guides) shows, for 5 um bins, the share of
 the tracks that the guides take on the fullest of M4 to M7, blue for none
 and red for all. The trunks show as the vertical band between the tile
-column and the SRAMs and over the index SRAMs. 57 of 9,700 bins reach 90%,
+column and the SRAMs and over the index SRAMs. 65 of 9,700 bins reach 90%,
 most of them in the middle of the feeder band, where the feeders and
 arbiters sit. The trunks take M5 and M7, as the review's fix planned, but
 M7 over the tiles is hardly used.
@@ -49,14 +49,15 @@ R9, SRAM clock pins
 -------------------
 
 The flat clock check (``make clock-skew``) counts the 16 SRAM clock pins
-with the registers. At SS they clock at 565.9 to 626.1 ps, inside the
-column's registers (567.5 to 673.0 ps) and the tiles' (608.5 to 633.1 ps),
-and at FF at 338.8 to 377.9 ps. The flat skew is 107.1 ps at SS and 62.8 ps
-at FF against 120 ps. At sign-off the worst SRAM input path (fill write data
-into ``u_bank_index4``) has 18.2 ps of setup slack at SS and the worst SRAM
-output path (``u_bank_value7`` into its bank read register) 58.1 ps. The
-flat insertion delay, 673.0 ps at SS against 650 ps, is missed on the
-column's middle row tree and is listed in ``signoff/pending``.
+with the registers. At SS they clock at 502.3 to 540.0 ps, against the
+column's registers at 536.8 to 609.2 ps and the tiles' at 551.3 to
+579.7 ps, and at FF at 316.7 to 340.8 ps. The flat skew is 106.9 ps at SS
+and 63.6 ps at FF against 120 ps, and the flat insertion delay 609.2 ps at
+SS against 650 ps. The earliest sink of all is ``u_bank_value7``'s clock
+pin, at the end of the longest chain. At sign-off the worst SRAM input path
+(fill write data into ``u_bank_index7``) has 7.3 ps of setup slack at SS,
+the worst path of the column, since that SRAM clocks early, and the worst
+SRAM output path (``u_bank_value7`` into its bank read register) 148.7 ps.
 
 R11, dense weight fibers
 ------------------------
