@@ -207,3 +207,69 @@ report or the named sign-off run gives it. Records of the runs are the
      - not read
      - not read
      - column-route-4
+   * - column-early-trees
+     - c10fa29 and changes
+     - zeb_column
+     - GDS, flat clock check: insertion 675.6 ps failed on an SRAM chain, not taken
+     - -6.4 (flow)
+     - -6
+     - +10.1 (flow)
+     - 0
+     - not read
+     - not read
+     - column-route-5
+   * - column-slvt-trunk
+     - c10fa29 and changes
+     - zeb_column
+     - GDS, flat clock check: insertion 606.9 ps and skew 117.8 ps met, skew margin too thin, not taken
+     - +37.7 (flow)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+     - column-route-5
+   * - column-route-5
+     - 44e1560
+     - zeb_column
+     - GDS; whole sign-offs failed only record (rows missing), then only levels (tile GDS rewritten)
+     - +7.3 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,577 (148,380 with macros)
+     - column-route-5
+   * - column-all-gains
+     - 44e1560 and changes
+     - zeb_column
+     - GDS, router's repair of any gain after routing: no change, not taken
+     - +5.7 (flow)
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+     - column-route-5
+   * - own-checks-5
+     - 44e1560
+     - zeb_column
+     - project scripts on the routed column: all pass, insertion 609.2 ps, skew 106.9 ps
+     - +30.6 (flat)
+     - 0 (flat)
+     - +42.2 (flat)
+     - -
+     - -
+     - -
+     - column-route-5
+   * - zeb_tile_signoff_2
+     - 7570384
+     - zeb_tile
+     - whole sign-off on a rebuilt machine, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 9,685
+     - tile-signoff

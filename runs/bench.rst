@@ -113,3 +113,30 @@ The four-state simulator gives the same verdicts and cycle counts as
 Verilator on all 12 runs except ``test=random`` (2,024 against 2,036 cycles,
 both passing), whose stimulus draws differ between the two. ``make bench``
 takes 4.2 s for the 12 runs, compilation included.
+
+Survivor at the pins of the bottom tile
+---------------------------------------
+
+The tile's whole sign-off at commit 7570384, on a rebuilt machine, caught 29
+of the 30 mutants that it drew over all modules and 20 of 20 in control
+logic (bars 26 and 14). The survivor breaks the bottom-tile compare of the
+drain stage, so that bit 1 of ``tile_index`` reads as 0 and no tile takes
+itself for the bottom one::
+
+  note: survivor 12 (all): rtl/tile/zeb_tile_drain.sv:50: u_drain.tile_index[1] stuck at 0 in 'tile_index == 3'd7', in the logic of u_drain.bottom
+
+That compare only keeps ``drain_in_valid`` out of the receive buffer of
+``u_tile7``. The column ties that pin low, and ``u_tile7`` starts the beat of
+tiles 4 to 7 and never reads its receive buffer, so the mutant changes no
+pin of the tile or of the column in any run. A trial phase at the end of
+``test=r3`` forced the pins ``drain_in_valid`` and ``drain_in_data`` of
+``u_tile7`` high and random through 16 drained passes and a run with a
+random drain mask (227 beats offered). With the mutant every result beat
+was still bit-exact and ``u_tile7`` sent no ``drain_in_credit`` pulse. Only
+the RTL's own assertion on the receive buffer's count failed, and the mutant
+check runs without assertions. The design check also fails a bench that
+reaches inside the design (``bench/inside``), so the phase was not kept.
+
+The mutant stays a listed survivor. It is redundant logic that no test at
+the ports can reach, a guard for a tile used without a tied
+``drain_in_valid``.

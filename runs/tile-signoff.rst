@@ -116,3 +116,25 @@ was committed before this run.
 
 Its figures equal those recorded from the earlier run: setup +19.1 ps at SS, hold
 +6.2 ps at FF, 37,803 cells at synthesis, 9,685 um2 of cells and 18.5 mW.
+
+Whole run on a rebuilt machine
+------------------------------
+
+``signoff run signoff/zeb_tile.toml -j 12`` (run ``zeb_tile_signoff_2``) at
+commit 7570384, after ``make tile column`` had rebuilt both levels from a
+clean checkout on a new machine in 25 minutes. The tile's final DEF has the
+same checksum as before (``574901f7``), and its GDS differs only in its
+time stamp, so the tile needed a run of its own on these GDS bytes before
+the column could be judged. It took 59 minutes and ended with SIGNOFF PASS,
+with every figure equal to the recorded ones::
+
+  PASS  mutants      2 of 2 items passed, 1189 s
+          note: survivor 12 (all): rtl/tile/zeb_tile_drain.sv:50: u_drain.tile_index[1] stuck at 0 in 'tile_index == 3'd7', in the logic of u_drain.bottom
+  PASS  gatesim      24 of 24 items passed, 2100 s
+  PASS  ir           2 of 2 items passed, 3559 s
+  PASS  record       20 of 20 items passed, 0 s
+  figures: synth_cells=37803 cell_area_um2=9685.1 power_mw=18.515 setup_slack_ns=0.019058 hold_slack_ns=0.00624
+  SIGNOFF PASS zeb_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The mutant check drew one survivor of 30, which the testbench record
+explains: it changes no pin of the tile where it stands.
