@@ -273,3 +273,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685
      - tile-signoff
+   * - zeb_column_signoff
+     - 7570384
+     - zeb_column
+     - whole sign-off on a rebuilt machine, SIGNOFF PASS
+     - +7.3 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,577 (148,380 with macros)
+     - column-route-5

@@ -107,3 +107,42 @@ SLVT share of cells                       21.9%               23.5%
 The latest sinks are now the broadcast head's data registers, which clock
 one buffer late on purpose (route 4). The earliest is the last value bank's
 clock pin.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/zeb_column.toml -j 12 --record`` (run
+``zeb_column_signoff``) at commit 7570384, after the tile's own whole run
+(``zeb_tile_signoff_2``) on the same GDS bytes. Both levels had been
+rebuilt from a clean checkout with ``make tile column``, and the column's
+final DEF has the checksum of route 5 (``709b356c``). It took 101 minutes, of
+which DRC took the last 28, and ended with SIGNOFF PASS::
+
+  PASS  gatesim      24 of 24 items passed, 975 s
+  PASS  slack        36 of 36 items passed, 1068 s
+          note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+          note: timed by the project's Liberty views as given, not flat: zeb_tile
+  PASS  mutants      2 of 2 items passed, 1449 s
+  PASS  power        4 of 4 items passed, 1570 s
+          note: each zeb_tile counts with the 18.52 mW of its own run
+  PASS  ir           2 of 2 items passed, 2630 s
+  PASS  drc          3 of 3 items passed, 6057 s
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS zeb_column: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ===========================================
+figure                          zeb_column_signoff
+==============================  ===========================================
+setup at SS, func               +7.29 ps, fill decoder to ``u_bank_index7``
+hold at FF, func                +9.2 ps
+IR drop, VDD / VSS              0.80% / 0.93% of 0.7 V (limit 2.0%)
+power at the workload           307.7 mW, of which 252.9 mW in macros
+mutants, all / control          30 of 30 / 20 of 20
+==============================  ===========================================
+
+Power and IR drop rest on the typical-only SRAM model at 2.5 mW a macro and
+on each tile's power from its own run, so they are estimates. The earlier
+whole runs on the route 5 layout failed only ``record``, whose rows for the
+column were missing, and then only ``levels``, after the tile's GDS had been
+written again with a new time stamp and no tile run had judged it.

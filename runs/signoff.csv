@@ -4,19 +4,19 @@ zeb_column,bench_cycles,3077
 zeb_column,bench_dense_bound_pct,93.3
 zeb_column,bench_r3_cycles_per_pass,2.67
 zeb_column,bench_t0_cycles,48
-zeb_column,cell_area_um2,10711.9
+zeb_column,cell_area_um2,10577
 zeb_column,core_area_um2,236371
 zeb_column,die_area_um2,241611
 zeb_column,excepted_endpoints,2176
 zeb_column,exceptions,10
-zeb_column,hold_slack_ns,0.005588
+zeb_column,hold_slack_ns,0.009225
 zeb_column,max_delays_ns,10.709
 zeb_column,period_ns,0.709
-zeb_column,power_mw,307.859
-zeb_column,setup_slack_ns,0.016543
+zeb_column,power_mw,307.745
+zeb_column,setup_slack_ns,0.00729
 zeb_column,synth_cells,48350
 zeb_column,timed_endpoints,63238
-zeb_column,wire_length_um,2.57413e+06
+zeb_column,wire_length_um,2.58056e+06
 zeb_tile,bench_bound_pct,73.6
 zeb_tile,bench_cycles,3077
 zeb_tile,bench_dense_bound_pct,93.3
