@@ -122,7 +122,7 @@ Whole run on a rebuilt machine
 
 ``signoff run signoff/zeb_tile.toml -j 12`` (run ``zeb_tile_signoff_2``) at
 commit 7570384, after ``make tile column`` had rebuilt both levels from a
-clean checkout on a new machine in 25 minutes. The tile's final DEF has the
+clean checkout on a new machine in 17 minutes. The tile's final DEF has the
 same checksum as before (``574901f7``), and its GDS differs only in its
 time stamp, so the tile needed a run of its own on these GDS bytes before
 the column could be judged. It took 59 minutes and ended with SIGNOFF PASS,
