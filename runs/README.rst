@@ -284,3 +284,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 10,577 (148,380 with macros)
      - column-route-5
+   * - zeb_column_signoff_2
+     - 27ce26f
+     - zeb_column
+     - whole sign-off, figures compared with the record, SIGNOFF PASS
+     - +7.3 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,577 (148,380 with macros)
+     - column-route-5

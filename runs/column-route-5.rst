@@ -146,3 +146,12 @@ on each tile's power from its own run, so they are estimates. The earlier
 whole runs on the route 5 layout failed only ``record``, whose rows for the
 column were missing, and then only ``levels``, after the tile's GDS had been
 written again with a new time stamp and no tile run had judged it.
+
+A second whole run without ``--record`` (``zeb_column_signoff_2``, ``-j
+14``, commit 27ce26f, same layouts) compared those figures and passed every
+check, in 78 minutes::
+
+  PASS  drc          3 of 3 items passed, 4636 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS zeb_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
