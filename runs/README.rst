@@ -273,6 +273,17 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685
      - tile-signoff
+   * - bench-bottom-drain
+     - 7570384 and changes
+     - zeb_column
+     - bench phase forcing the drain pins of u_tile7: mutant 12 still bit-exact, design check fails on it, not taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench
    * - zeb_column_signoff
      - 7570384
      - zeb_column

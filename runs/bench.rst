@@ -138,5 +138,5 @@ check runs without assertions. The design check also fails a bench that
 reaches inside the design (``bench/inside``), so the phase was not kept.
 
 The mutant stays a listed survivor. It is redundant logic that no test at
-the ports can reach, a guard for a tile used without a tied
-``drain_in_valid``.
+the ports can reach: it keeps the unused receive buffer of the bottom tile
+from counting beats, which only the RTL's assertion observes.
