@@ -49,7 +49,9 @@ PNR_COLUMN_HOOKS = TOOL_SETTINGS_TCL=$(PNR_COLUMN_SETTINGS) ROUTED_REPAIR_TCL=$(
 # Run targets of the stock flow with the place-and-route tool
 # $(call pnr_flow,CONFIG,RESULTS_DIR,TARGETS,VARIABLES) takes the netlist and SDC that
 # RESULTS_DIR already holds as 1_2_yosys.v and 1_2_yosys.sdc, so the flow never synthesizes.
-pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
+# The step targets skip the stock flow's own ordering, so they run one at a time (-j 1) even
+# under a parallel make.
+pnr_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) $(4) \
   -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc $(3)
 
