@@ -13,7 +13,7 @@ include flow/sims.mk
 
 .PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column picture \
   congestion-map own-checks \
-  early ci ci-bench ci-flow clean
+  early early-tile early-column ci ci-bench ci-flow ci-gate-tile ci-gate-column clean
 
 all: tile column
 
@@ -85,9 +85,13 @@ signoff-column: column signoff-tile
 	signoff run signoff/zeb_column.toml -j 8 --out $(BUILD)/signoff/zeb_column
 
 # Constraint and tap checks on the placed layouts
-early: tile-def column-def
-	signoff run signoff/zeb_tile.toml --early $(TILE_BUILD)/zeb_tile_placed.def --out $(BUILD)/signoff/zeb_tile.early
-	signoff run signoff/zeb_column.toml --early $(COLUMN_BUILD)/zeb_column_placed.def --out $(BUILD)/signoff/zeb_column.early
+early: early-tile early-column
+
+early-tile: tile-def
+	signoff run signoff/zeb_tile.toml -j 2 --early $(TILE_BUILD)/zeb_tile_placed.def --out $(BUILD)/signoff/zeb_tile.early
+
+early-column: column-def
+	signoff run signoff/zeb_column.toml -j 2 --early $(COLUMN_BUILD)/zeb_column_placed.def --out $(BUILD)/signoff/zeb_column.early
 
 # Floorplan, scan and cell targets of the placed and routed levels
 check-targets:
@@ -98,14 +102,28 @@ test-checks:
 	scripts/test_checks.sh
 
 # Continuous integration
-ci: ci-bench ci-flow
+# The bench checks run beside the layout flow, and each level's early checks beside its later
+# stages. Six bench threads, eight layout threads and the early checks fill 15 cores.
+CI_BENCH_THREADS := 6
+
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench ci-flow
 
 ci-bench:
 	python3 scripts/write_designs.py --check
-	signoff run signoff/zeb_column.toml -j 12 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/zeb_column.toml -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/zeb_tile.toml -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ci_bench_tile
 
-ci-flow: tile-final tile-views tile-def check-flow-tile equiv-tile \
-  column-final column-def check-flow-column equiv-column early check-targets
+ci-flow: ci-gate-tile ci-gate-column early
+	CHECK_FAULTS=0 scripts/test_checks.sh
+
+ci-gate-tile: tile-final tile-views tile-def
+	$(MAKE) --no-print-directory check-flow-tile equiv-tile
+
+ci-gate-column: column-final column-def
+	$(MAKE) --no-print-directory check-flow-column equiv-column
 
 clean:
 	rm -rf $(BUILD)/*

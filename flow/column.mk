@@ -14,7 +14,8 @@ COLUMN_NETLIST ?= $(COLUMN_BUILD)/synth/zeb_column.v
 COLUMN_RTL = $(addprefix $(COLUMN_ROOT)/,$(shell sed -e 's|//.*||' -e 's|#.*||' $(COLUMN_FILE_LIST) 2>/dev/null | grep -v '^[+-]'))
 COLUMN_TILE_LIB ?= $(COLUMN_ROOT)/build/zeb_tile/views/zeb_tile_ss.lib
 COLUMN_SRAM_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-COLUMN_TILE_VIEWS = $(wildcard $(COLUMN_ROOT)/build/zeb_tile/views/*)
+# Named, not found by wildcard, so that a parallel make in a clean checkout waits for each view.
+COLUMN_TILE_VIEWS = $(addprefix $(COLUMN_ROOT)/build/zeb_tile/views/zeb_tile,.lef _ss.lib _tt.lib _ff.lib .gds)
 
 column_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_RESULTS),$(1),COLUMN_BUILD=$(COLUMN_BUILD) SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) SDC_FILE=$(abspath $(COLUMN_SDC)) $(PNR_COLUMN_HOOKS))
 
