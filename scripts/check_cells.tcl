@@ -1,55 +1,7 @@
 # Cell mix and channel checks
 
-set level [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : ""}]
-set failed 0
-set checked 0
-set verdict ""
-
-proc say {text} {
-  puts "check_cells: $text"
-  flush stdout
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "setting $name is not given"
-  }
-  return [string trim $::env($name)]
-}
-
-# Run one check, and count an error inside it as a failure
-proc check {key body} {
-  set ::verdict ""
-  if {[catch {uplevel #0 $body} message]} {
-    set ::verdict [list FAIL $message]
-  } elseif {$::verdict eq ""} {
-    set ::verdict [list FAIL "gave no result"]
-  }
-  lassign $::verdict status text
-  puts "$status $key: $text"
-  flush stdout
-  incr ::checked
-  if {$status ne "PASS"} {
-    incr ::failed
-  }
-}
-
-proc verdict {ok text} {
-  set ::verdict [list [expr {$ok ? "PASS" : "FAIL"}] $text]
-}
-
-proc finish {} {
-  say "$::level: $::checked checks, $::failed failed"
-  exit [expr {$::failed > 0 || $::checked == 0}]
-}
-
-proc first_names {names} {
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} {
-    lappend shown "..."
-  }
-  return [join $shown ", "]
-}
+set check_name check_cells
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Read the libraries and the layout
 check input {
