@@ -306,3 +306,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 10,577 (148,380 with macros)
      - column-route-5
+   * - ci-parallel
+     - 95b59cc
+     - both
+     - CI from a fresh clone as a parallel make, 18.5 minutes, both final layouts the same bytes as signed off
+     - tile +15.5, column +5.7 (flow)
+     - 0
+     - tile +5.9, column +10.1 (flow)
+     - 0
+     - 0
+     - 9,685 and 10,577
+     - ci-parallel
