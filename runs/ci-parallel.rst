@@ -16,16 +16,16 @@ is. The stock flow's step targets are held to one job, since they do not
 order themselves, and the column's floorplan names each tile view it reads
 so that it waits for them in a clean checkout.
 
-============================== =============== ===============
-figure                         serial, 9aac5e3 parallel, 95b59cc
-============================== =============== ===============
-whole CI run                   40 min          18.5 min
-bench, coverage and mutants    10 min          about 12 min, both levels
-tile and column flow, gates    18 min          about 17 min
-early and target checks        12 min          beside the flow, 1.5 min after it
-tile final DEF (MD5)           574901f7...     574901f7...
-column final DEF (MD5)         709b356c...     709b356c...
-============================== =============== ===============
+=========================== =============== =================================
+figure                      serial, 9aac5e3 parallel, 95b59cc
+=========================== =============== =================================
+whole CI run                40 min          18.5 min
+bench, coverage and mutants 10 min          about 12 min, both levels
+tile and column flow, gates 18 min          about 17 min
+early and target checks     12 min          beside the flow, 1.5 min after it
+tile final DEF (MD5)        574901f7...     574901f7...
+column final DEF (MD5)      709b356c...     709b356c...
+=========================== =============== =================================
 
 The run was made on this machine from a fresh clone with an empty home
 folder, beside a two-thread run of the target check tests. The CI machine's
