@@ -12,10 +12,10 @@ include flow/checks.mk
 include flow/sims.mk
 
 .PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column picture \
-  congestion-map own-checks \
+  congestion-map own-checks handoff \
   early early-tile early-column ci ci-bench ci-flow ci-gate-tile ci-gate-column clean
 
-all: tile column
+all: tile column handoff
 
 # Each level from RTL to GDS, the tile with its hand-off views
 tile: tile-final tile-views tile-def
@@ -71,6 +71,23 @@ bench:
 	    pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "bench: $$args failed, see $$log"; tail -n 5 $$log; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+# Hand-off views of both levels with their checksums
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TILE_FILES = $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_SDC)
+HANDOFF_COLUMN_FILES = $(COLUMN_VIEW_FILES) $(COLUMN_RESULTS)/6_final.gds $(COLUMN_RESULTS)/6_final.v \
+  $(COLUMN_RESULTS)/6_final.spef $(COLUMN_SDC)
+
+handoff: tile-views column-final column-views
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/zeb_tile $(HANDOFF)/zeb_column
+	@for file in $(HANDOFF_TILE_FILES); do \
+	  cp $$file $(HANDOFF)/zeb_tile/$$(basename $$file | sed 's/^6_final/zeb_tile/'); done
+	@for file in $(HANDOFF_COLUMN_FILES); do \
+	  cp $$file $(HANDOFF)/zeb_column/$$(basename $$file | sed 's/^6_final/zeb_column/'); done
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(grep -c . $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), checksums in SHA256SUMS"
+	@cat $(HANDOFF)/SHA256SUMS
 
 # Sign-off of each level, then the project's own scripts on the routed levels
 signoff: signoff-tile signoff-column own-checks

@@ -19,7 +19,8 @@ COLUMN_TILE_VIEWS = $(addprefix $(COLUMN_ROOT)/build/zeb_tile/views/zeb_tile,.le
 
 column_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_RESULTS),$(1),COLUMN_BUILD=$(COLUMN_BUILD) SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) SDC_FILE=$(abspath $(COLUMN_SDC)) $(PNR_COLUMN_HOOKS))
 
-.PHONY: column-synth column-floorplan column-place column-def column-cts column-grt column-route column-final column-clean
+.PHONY: column-synth column-floorplan column-place column-def column-cts column-grt column-route column-final column-views \
+  column-clean
 
 # Synthesis, the tile kept as a black box with its slow view
 column-synth: $(COLUMN_NETLIST)
@@ -92,6 +93,27 @@ column-final: $(COLUMN_RESULTS)/6_final.gds
 $(COLUMN_RESULTS)/6_final.gds: $(COLUMN_RESULTS)/5_route.odb $(call content,$(COLUMN_SCRIPTS)/final_rc.tcl)
 	$(call column_flow,do-finish)
 	$(call column_flow,do-gds)
+
+# Hand-off views: abstract, and timing at the slow and fast corners in functional mode
+COLUMN_VIEWS ?= $(COLUMN_BUILD)/views
+COLUMN_VIEW_FILES = $(addprefix $(COLUMN_VIEWS)/zeb_column,.lef _ss.lib _ff.lib)
+
+column-views: $(COLUMN_VIEW_FILES)
+
+$(COLUMN_VIEWS)/zeb_column.lef: $(COLUMN_RESULTS)/6_final.gds $(call content,$(COLUMN_COMMON)/write_abstract.tcl)
+	VIEW_OUTPUT=$@ $(call column_flow,run RUN_SCRIPT=$(COLUMN_COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=7_abstract)
+
+# Each corner is written in a run of its own.
+column_view = SIGNOFF_MODE=func VIEW_CORNER=$(1) VIEW_LIBRARY=zeb_column_$(2) VIEW_SDC=$(abspath $(COLUMN_SDC)) \
+  VIEW_OUTPUT=$(3) $(call column_flow,run RUN_SCRIPT=$(COLUMN_SCRIPTS)/timing_view.tcl RUN_LOG_NAME_STEM=7_view_$(2))
+
+$(COLUMN_VIEWS)/zeb_column_ss.lib: $(COLUMN_RESULTS)/6_final.gds \
+    $(call content,$(COLUMN_SDC) $(COLUMN_SCRIPTS)/timing_view.tcl $(COLUMN_COMMON)/write_timing_view.tcl)
+	$(call column_view,slow,ss,$@)
+
+$(COLUMN_VIEWS)/zeb_column_ff.lib: $(COLUMN_RESULTS)/6_final.gds \
+    $(call content,$(COLUMN_SDC) $(COLUMN_SCRIPTS)/timing_view.tcl $(COLUMN_COMMON)/write_timing_view.tcl)
+	$(call column_view,fast,ff,$@)
 
 column-clean:
 	rm -rf $(COLUMN_BUILD)/results $(COLUMN_BUILD)/logs $(COLUMN_BUILD)/reports $(COLUMN_BUILD)/objects
