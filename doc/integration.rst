@@ -11,7 +11,9 @@ floorplan and clocking in *Zeballos-CGRA design plan*.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout and copies them to
+``build/handoff``, one folder a level, with a SHA-256 list of the files in
+``SHA256SUMS``.
 
 .. list-table::
    :header-rows: 1
@@ -20,37 +22,42 @@ The Makefile builds every view from a clean checkout.
    * - level
      - view
      - contents
-   * - ``zeb_tile``
+   * - ``zeb_column``
      - LEF
-     - Abstract of the tile, with pins and routing obstructions on M1 to M6.
-   * - ``zeb_tile``
+     - Abstract of the column: pins on the north edge, every layer from M1
+       to M9 blocked over the die, power pins on M9.
+   * - ``zeb_column``
      - Liberty, SS and FF
-     - Timing model of the tile at the SS corner (0.63 V, 100 C) and at FF.
-   * - ``zeb_tile``
-     - GDS
-     - Layout of the tile.
+     - Timing model of the column in functional mode at SS (0.63 V, 100 C)
+       and at FF, each written in a run of its own with the fill and result
+       budgets of the constraints and no driving cell on the inputs.
    * - ``zeb_column``
      - GDS
      - Layout of the column with the tile layout merged in.
    * - ``zeb_column``
-     - netlists
-     - Verilog of the column with its eight tile instances, and of the tile.
-   * - ``zeb_column``
-     - SPEF
-     - Extracted parasitics of the column and of the tile.
+     - netlist, SPEF
+     - Verilog of the column with its eight tile instances, and its
+       extracted parasitics.
    * - ``zeb_column``
      - SDC
-     - Constraints for the functional mode and the scan shift mode.
+     - Constraints of both modes. The Tcl variable or environment variable
+       ``SIGNOFF_MODE`` selects ``func`` or ``shift``.
+   * - ``zeb_tile``
+     - LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC
+     - The views of the tile inside the column, for flat timing of the whole
+       hierarchy.
 
-The SRAM macro ``fakeram_256x128`` of the kit is an abstract with no layout,
+The column's timing model leaves out the path exceptions that name
+``-through`` or ``-to`` points, which are the bounds on the two FIFO
+crossings, so its arcs are pessimistic there rather than optimistic. The
+SRAM macro ``fakeram_256x128`` of the kit is an abstract with no layout,
 so it appears in the GDS as an empty cell. Its power and timing figures are
 estimates.
 
 Placement
 ---------
 
-The column is a tall rectangle of about 222 x 860 um, an estimate until the
-layout is final, and the GDS gives its outline. Place it with its north edge
+The column is a tall rectangle of 249.75 x 967.41 um (3.9:1). Place it with its north edge
 against the NoC router, because all ports are on the north edge. The fill
 pins lie over the east part of that edge and the result pins over the west
 part.
@@ -93,8 +100,13 @@ The main grid of the column is on M8 and M9, and you connect the SoC grid to
 it from above. The static IR drop within the column is at most 3% per rail,
 shared as 1.0% in the tiles and 2.0% in the column's top level. The drop of
 the SoC grid up to the column comes on top of that and is yours to budget.
-Each of the 16 SRAMs is counted at 2.5 mW, an estimate. The power of the whole
-column under the sustained workload is to be measured.
+Each of the 16 SRAMs is counted at 2.5 mW, an estimate. Under the sustained
+workload the whole column draws 307.7 mW at the typical corner, of which the
+eight tiles take 148 mW (sign-off run zeb_column_signoff at commit 7570384).
+The activity comes from a simulation without cell delays, so glitch power is
+left out, and the SRAM share is the estimate above. The routed column drops
+0.93% of the supply within its top level and each tile 0.23% (the same run
+and zeb_tile_signoff_2).
 
 Scan
 ----
@@ -114,7 +126,12 @@ no chain mixes clocks. Shift runs at 100 MHz with both clocks at 10 ns and
      - length (flops)
    * - 0 to 7
      - ``clk_core``
-     - to be measured
+     - 18,338 to 18,432 (2,145 or 2,146 in each tile)
    * - 8
      - ``clk_fabric``
-     - to be measured
+     - 2,252
+
+The lengths are those of the routed layouts of run own-checks-5 (commit
+44e1560, the layout signed off at commit 7570384), where the scan shift
+simulation passed a pattern through every chain. One load of the longest
+chain takes 18,432 shift cycles, 184 us at 100 MHz.

@@ -292,12 +292,23 @@ Latencies
      - 6
    * - broadcast, ``u_tile0`` to ``u_tile7``
      - 7
-   * - window to accumulator write-back
-     - to be measured
+   * - window load to accumulator write-back
+     - 9
    * - run packet to the last result beat on the idle design (``T0``)
-     - to be measured, at most 80
-   * - last pass finished in ``u_tile7`` to the end of the run in the decoder
-     - to be measured
+     - 48, at most 80
+   * - last pass written back in ``u_tile7`` to the end of the run in the
+       decoder
+     - 10
+
+``T0`` is the bench's figure (test ``r10``, sign-off run zeb_tile_signoff_2
+at commit 7570384). The other two were counted in the RTL of the freeze and
+seen in a simulation of test ``r10`` with a probe bound to the testbench (run
+latency-probe). The window loads at edge 0 and the accumulator is written
+at edge 9, 8 edges after the last window advance, through six MAC stages and
+the accumulator's entry register. From ``u_tile7``'s write-back the done
+chain takes one register in each tile and two in the decoder, so the
+decoder leaves its run state 10 edges later and takes the next packet at
+edge 11.
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -476,10 +487,10 @@ needed.
 The flops are swapped for scan flops after the floorplan and stitched by
 position after global placement, and the RTL ties ``scan_out`` to zero.
 Inside a tile the eight chains are balanced and ordered from north to south.
-No chain ends on the first stage of a synchronizer. A tile holds about 15,000
-scan flops, so a core chain collects about 1,900 flops in each tile and about
-15,000 in all, plus its share of the column registers. One load at 100 MHz
-then takes about 150 us.
+No chain ends on the first stage of a synchronizer. A tile holds 17,165
+flops (synthesis at commit 7570384), so a core chain collects 2,145 or 2,146
+flops in each tile and about 1,200 column registers. One load of the longest
+chain at 100 MHz takes 184 us.
 
 .. list-table::
    :header-rows: 1
@@ -487,10 +498,14 @@ then takes about 150 us.
 
    * - chain length
      - flops
-   * - longest chain of 0 to 7
-     - to be measured
+   * - chains 0 to 7
+     - 18,338 to 18,432
    * - chain 8
-     - to be measured
+     - 2,252
+
+The lengths are traced from the routed layouts of run own-checks-5 (commit
+44e1560), where the scan shift simulation passed a pattern through each
+chain.
 
 Floorplan
 ---------
@@ -502,8 +517,12 @@ The tile is 96 um tall, so that a pitch of 104 um in the column leaves a
 channel of exactly 8 um, the specification's maximum. Its width follows from
 the cell area at 68% utilization of the core. The core is inset 0.54 um on the
 west, south and east sides and 0.69 um on the north, which gives 351 whole
-rows of 0.27 um (94.77 um). The planning estimate below will be replaced by
-the area of the first synthesis.
+rows of 0.27 um (94.77 um). The first synthesis set the outline from its
+area, and the first layout on that outline showed that it could not hold
+the scan flops (review finding R7). The tile was then made 110 um tall and
+131.058 um wide, which gives a pitch of 116.64 um with channels of 6.64 um
+and keeps the column near 4:1. The table gives the estimate and then the
+measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -525,14 +544,19 @@ the area of the first synthesis.
      - 11,130 um2
      -
    * - cell area from the first synthesis
-     - to be measured
-     -
+     - 7,319 um2
+     - 36,898 cells at W = 16, no scan (run tile-sizing, commit bba82a8)
    * - outline from the first synthesis
-     - to be measured
-     -
+     - 113.67 x 96 um
+     - placed at 84.7%, because the scan swap adds 17% to the cell area
+   * - outline as built
+     - 131.058 x 110 um
+     - 9,700 um2 of routed cells at 68%, 402 rows in a core of 129.978 x
+       108.54 um
    * - placed utilization
-     - to be measured
-     - limit 68%
+     - 64.2%
+     - limit 68% (own-checks-5), 68.7% after routing (zeb_tile_signoff_2,
+       commit 7570384)
 
 All tile pins are placed by a script at fixed positions.
 
@@ -602,15 +626,15 @@ and the width follows from the area.
    * - aspect
      - 3.9 : 1
      -
-   * - outline from the first synthesis
-     - to be measured
-     -
+   * - outline as built
+     - 249.75 x 967.41 um
+     - tiles of 131.058 x 110 um at a pitch of 116.64 um, aspect 3.9 : 1
    * - placed utilization
-     - to be measured
-     - limit 62%
+     - 62.8%
+     - limit 62%, keep-out left out (own-checks-5, commit 44e1560)
 
-The blocks sit as follows, with x from the west edge and y from the south
-edge.
+The blocks sit as follows in the built column, with x from the west edge
+and y from the south edge. The core is inset 2.16 um on every side.
 
 .. list-table::
    :header-rows: 1
@@ -620,39 +644,40 @@ edge.
      - position (um)
      - notes
    * - tile column
-     - x 0 to 115.9
-     - ``u_tile<t>`` from y = 6 + 104 (7 - t), all in orientation R0
+     - x 2.16 to 133.22
+     - ``u_tile<t>`` from y = 8.64 + 116.64 (7 - t), all in orientation R0
    * - feeder band
-     - x 115.9 to 178.4
+     - x 133.22 to 204.12
      - feeders, arbiters, crossbar select and one stream register group
-       beside each tile row, about 12% cell density
+       beside each tile row
    * - index SRAM column
-     - x 178.4 to 195.1
+     - x 204.12 to 220.84
      - pins on the west edge, facing the band
    * - register gap
-     - x 195.1 to 205.1
+     - x 220.84 to 230.85
      - read registers of the value SRAMs
    * - value SRAM column
-     - x 205.1 to 221.8
+     - x 230.85 to 247.57
      - pins on the west edge, facing the gap
    * - SRAM rows
-     - y 42 + 100 k, k = 0 to 7
-     - one bank pair in each row, in orientation R0
+     - y 43.2 + 114.48 k, k = 0 to 7
+     - bank pair 7 - k in row k, in orientation R0
    * - north strip
-     - y 830 to 860
+     - y 935.12 to 965.25
      - all ports of the column on the north edge above it
    * - keep-out
-     - x 191.8 to 221.8, y 0 to 40
+     - x 219.75 to 249.75, y 0 to 40
      - no cells and no routing on M1 to M7
 
-The lowest SRAM row starts 2 um above the 40 um keep-out. Eight rows of 84 um
-between 42 um and the north strip at 830 um allow a pitch of at most 100.6 um,
-so the rows are 100 um apart. The order of the bank pairs in the rows is free,
-because every stream reads every pair. The keep-out lies east of the band, so
-the stream registers of rows 6 and 7 sit beside their tiles like the others,
-and only the SRAM rows move up. The fill pins lie above the band and the
-result pins above the tile column. The column routes on M1 to M7, and M8 and
-M9 carry power only.
+The lowest SRAM row starts 3.2 um above the 40 um keep-out, and the rows
+share the height up to the north strip at a pitch of 114.48 um. The order of
+the bank pairs in the rows is free, because every stream reads every pair.
+The keep-out lies east of the band, so the stream registers of rows 6 and 7
+sit beside their tiles like the others, and only the SRAM rows move up. The
+fill pins lie above the band (x 141.2 to 220.8) and the result pins above
+the tile column (x 4.1 to 117.2). The column routes on M1 to M7, and M8 and
+M9 carry power only. The positions were read from the routed column of
+commit 44e1560, the layout signed off at commit 7570384.
 
 Crossbar track budget
 ~~~~~~~~~~~~~~~~~~~~~
@@ -777,10 +802,10 @@ The drops of the two levels add, so the 3% limit per rail is shared out.
      - static IR drop
    * - tile
      - 1.0%
-     - to be measured
+     - 0.23% (zeb_tile_signoff_2)
    * - column
      - 2.0%
-     - to be measured
+     - 0.93% (zeb_column_signoff)
 
 Each SRAM is counted at 2.5 mW, 40 mW for all 16. That figure is an estimate,
 and the IR-drop results that rest on it are estimates too. The cell power
@@ -867,16 +892,21 @@ up to ``2(a + b)`` cycles.
      - tile width at 68% (um)
    * - 16
      - 1
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 36,898
+     - 7,319
+     - 17,211
+     - 113.67
    * - 8
      - 2
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 31,695
+     - 6,528
+     - 16,228
+     - about 101, not laid out
+
+The figures are from the first synthesis of each width at the slow corner,
+without scan (run tile-sizing, commit bba82a8). W = 16 comes nearest 36,000
+cells and is the design's value. The group buffers hold 12,288 of the
+flops at either width, so the smaller width saves only 14% of the cells.
 
 Implementation
 --------------
@@ -996,9 +1026,9 @@ The other checks are listed below.
        pin sides and alignment, channel width, keep-out, macro orientation,
        scan chains and routing layers, held to the figures on this page.
 
-The results of each run are kept in the runs table. The figures of this page
-marked to be measured are entered there once the run that gives them has
-been made.
+The results of each run are kept in the runs table. A measured figure on
+this page names the run that gave it, and the runs table gives that run's
+commit.
 
 RTL freeze
 ----------

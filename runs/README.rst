@@ -317,3 +317,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685 and 10,577
      - ci-parallel
+   * - latency-probe
+     - faeec17
+     - zeb_column
+     - RTL simulation with a probe bound to the bench, not kept: latencies 9 and 10 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latency-probe
