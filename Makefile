@@ -90,16 +90,18 @@ handoff: tile-views column-final column-views
 	@cat $(HANDOFF)/SHA256SUMS
 
 # Sign-off of each level, then the project's own scripts on the routed levels
+SIGNOFF_THREADS ?= 8
+
 signoff: signoff-tile signoff-column own-checks
 
 own-checks: column-final cell-models
 	$(MAKE) --no-print-directory scan-sim-tile scan-sim-column reset-xcheck flat-timing clock-skew check-targets
 
 signoff-tile: tile
-	signoff run signoff/zeb_tile.toml -j 8 --out $(BUILD)/signoff/zeb_tile
+	signoff run signoff/zeb_tile.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/zeb_tile
 
 signoff-column: column signoff-tile
-	signoff run signoff/zeb_column.toml -j 8 --out $(BUILD)/signoff/zeb_column
+	signoff run signoff/zeb_column.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/zeb_column
 
 # Constraint and tap checks on the placed layouts
 early: early-tile early-column
