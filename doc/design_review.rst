@@ -88,7 +88,12 @@ of the plan and were handled in the same way. The plan as corrected is
      - serious
      - The tile is sized for about 7,400 um2 of cells at 68% (about 116 x 96
        um), with a pitch of 104 um and a column of about 222 x 860 um.
-     - Area of the first synthesis, placed tile utilization
+       The first layout confirmed the finding: scan added 17% of area, and
+       the tile was made 131.058 x 110 um, at a pitch of 116.64 um in a
+       column of 249.75 x 967.41 um.
+     - Area of the first synthesis (7,319 um2) and placed tile utilization
+       (84.7% on the first outline, 64.2% as built), runs tile-sizing and
+       own-checks-5
    * - R8
      - Over the SRAMs alone there are 905 M5 and 679 M7 tracks, fewer than
        the 2,048 trunks. After power straps and the routing factor the east
