@@ -328,3 +328,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - -
      - -
      - latency-probe
+   * - make-signoff-e318ca8
+     - e318ca8
+     - both
+     - make signoff: tile and column whole sign-off, SIGNOFF PASS each, and the project's scripts pass
+     - tile +19.1, column +7.3 (sign-off)
+     - 0
+     - tile +6.2, column +9.2
+     - 0
+     - 0
+     - 9,685 and 10,577
+     - column-route-5

@@ -29,7 +29,7 @@ Changes
 -------
 
 - The scan inputs keep 40% of the period outside (``constraints/zeb_column.sdc``
-  and the sign-off port limits), as *Zeballos-CGRA specification*, section
+  and the sign-off port limits), as *Zeballos-CGRA design plan*, section
   Timing budgets, now derives.
 - The router's own repairs against switching neighbours are turned off. They
   had buffered 8,000 nets at placement for sharper edges over the tiles and

@@ -155,3 +155,24 @@ check, in 78 minutes::
   PASS  levels       1 of 1 items passed, 0 s
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS zeb_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff SIGNOFF_THREADS=14`` at commit e318ca8 (run
+``make-signoff-e318ca8``) then ran, as one command on the same layouts,
+the tile's whole sign-off (51 minutes), the column's (69 minutes) and the
+project's own scripts. Every part passed, and make ended with exit 0 after
+126 minutes::
+
+  SIGNOFF PASS zeb_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  PASS  drc          3 of 3 items passed, 4098 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS zeb_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  scan_shift: PASS column: 9 chains shifted 256 bits end to end in 10 s
+  RESET XCHECK PASS
+  flat_timing: PASS column_to_tile setup: worst 30.6 ps over 2338 endpoints (0 failing)
+  clock_skew: PASS skew: 106.9 ps over 147091 sinks, limit 120 ps
+  clock_skew: PASS insertion: 609.2 ps at u_broadcast_head.bc_data[102]$_DFF_P_/CLK, limit 650 ps
+  6 passed, 0 failed
+
+The figures of both levels equal the recorded ones (setup +19.1 and +7.3 ps,
+hold +6.2 and +9.2 ps, power 18.5 and 307.7 mW).
