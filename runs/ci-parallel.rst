@@ -41,3 +41,9 @@ Excerpt of the run::
     6 passed, 0 failed
     ci: 11:11:08 done
     real    18m29.943s
+
+A second run from a fresh clone at commit 08aee22, alone on the machine,
+passed in 26.4 minutes and rebuilt the same column DEF (``709b356c``). Each
+step took a quarter to a half longer than in the first run (the column's
+mutants 679 s against 550, the column's early checks 969 s), with the same
+thread counts, so the machine's speed varies by that much between runs.
