@@ -66,3 +66,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_bound_pct"
 max = 100.0
+
+# outline at 62% utilization with the 30 x 40 um keep-out left out, from the
+# placed area at RTL freeze (column cells 10,577, SRAMs 22,472, tiles 115,331 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 245700

@@ -26,3 +26,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at 68% utilization, from the routed cell area at RTL freeze (9,685 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 14560
