@@ -1,4 +1,4 @@
-# Shared procedures of the target checks
+# Shared check procedures
 
 set level [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : ""}]
 set failed 0
@@ -16,6 +16,24 @@ proc setting {name} {
     error "setting $name is not given"
   }
   return [string trim $::env($name)]
+}
+
+proc first_names {names} {
+  set shown [lrange $names 0 4]
+  if {[llength $names] > 5} {
+    lappend shown "..."
+  }
+  return [join $shown ", "]
+}
+
+# Print and count one result
+proc print_result {status key text} {
+  puts "$status $key: $text"
+  flush stdout
+  incr ::checked
+  if {$status ne "PASS"} {
+    incr ::failed
+  }
 }
 
 # Give the keys of CHECK_KEYS, separated by commas or spaces
@@ -43,16 +61,31 @@ proc check {key body} {
     set ::verdict [list FAIL "gave no result"]
   }
   lassign $::verdict status text
-  puts "$status $key: $text"
-  flush stdout
-  incr ::checked
-  if {$status ne "PASS"} {
-    incr ::failed
-  }
+  print_result $status $key $text
 }
 
-proc verdict {ok text} {
-  set ::verdict [list [expr {$ok ? "PASS" : "FAIL"}] $text]
+# Give the verdict of the running check
+# The flow gate has no check blocks and names its key with -key instead. That verdict is
+# printed at once, and its -figure value is kept under the key in the figures dictionary.
+proc verdict {args} {
+  set key ""
+  set figure ""
+  while {[llength $args] > 2} {
+    set args [lassign $args option value]
+    switch -- $option {
+      -key { set key $value }
+      -figure { set figure $value }
+      default { error "verdict: unknown option $option" }
+    }
+  }
+  lassign $args ok text
+  set status [expr {$ok ? "PASS" : "FAIL"}]
+  if {$key eq ""} {
+    set ::verdict [list $status $text]
+    return
+  }
+  dict set ::figures $key $figure
+  print_result $status $key $text
 }
 
 proc finish {} {
@@ -60,20 +93,10 @@ proc finish {} {
   if {[llength [asked_keys]] > 0} {
     foreach key [asked_keys] {
       if {[lsearch -exact $::asked_run $key] < 0} {
-        puts "FAIL $key: asked for but not run on this level"
-        incr ::checked
-        incr ::failed
+        print_result FAIL $key "asked for but not run on this level"
       }
     }
   }
   say "$::level: $::checked checks, $::failed failed"
   exit [expr {$::failed > 0 || $::checked == 0}]
-}
-
-proc first_names {names} {
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} {
-    lappend shown "..."
-  }
-  return [join $shown ", "]
 }

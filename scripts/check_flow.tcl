@@ -1,39 +1,9 @@
 # Flow result gate
 
+set check_name check_flow
+source [file join [file dirname [info script]] check_common.tcl]
+
 set figures [dict create]
-set checked 0
-set failed 0
-
-proc say {text} {
-  puts "check_flow: $text"
-  flush stdout
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "setting $name is not given"
-  }
-  return [string trim $::env($name)]
-}
-
-# Print one verdict and keep its figure
-proc verdict {key ok figure text} {
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $key: $text"
-  flush stdout
-  dict set ::figures $key $figure
-  incr ::checked
-  if {!$ok} {
-    incr ::failed
-  }
-}
-
-proc first_names {names} {
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} {
-    lappend shown "..."
-  }
-  return [join $shown ", "]
-}
 
 proc write_figures {} {
   set channel [open $::figures_file w]
@@ -78,10 +48,7 @@ if {[catch {
     read_spef -corner $corner $parasitics
   }
 } message]} {
-  if {![info exists level]} {
-    set level unknown
-  }
-  verdict input 0 error "$message"
+  verdict -key input -figure error 0 $message
   if {[info exists figures_file]} {
     write_figures
   }
@@ -119,7 +86,7 @@ foreach line [concat $unmatched $unparsed] {
   say "sdc: $line"
 }
 set messages [expr {[llength $unmatched] + [llength $unparsed]}]
-verdict constraints [expr {$messages == 0}] $messages \
+verdict -key constraints -figure $messages [expr {$messages == 0}] \
   "[llength $unmatched] constraints match nothing, [llength $unparsed] other messages, in $constraints"
 
 # Count the endpoints without a setup check
@@ -153,8 +120,8 @@ foreach line $unread {
   say "check_setup: unread line '$line'"
 }
 dict set figures setup_only $setup_only
-verdict unconstrained [expr {[llength $unconstrained] == 0 && [llength $unread] == 0}] \
-  [llength $unconstrained] \
+verdict -key unconstrained -figure [llength $unconstrained] \
+  [expr {[llength $unconstrained] == 0 && [llength $unread] == 0}] \
   "[llength $unconstrained] endpoints without a setup check[expr {[llength $unconstrained] ? " ([first_names $unconstrained])" : ""}],\
   $setup_only timed for setup only, [llength $unread] unread lines"
 
@@ -233,7 +200,7 @@ foreach fault $macro_faults {
   say "macro: $fault"
 }
 set faults [expr {$placement_faults + [llength $macro_faults]}]
-verdict macros [expr {$faults == 0}] $faults \
+verdict -key macros -figure $faults [expr {$faults == 0}] \
   "[llength $macros] macros, [llength $macro_faults] macro faults, $placement_faults placement faults"
 
 # Check that every supply pin is on a supply net
@@ -251,7 +218,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict supply [expr {[llength $unconnected] == 0 && $supply_pins > 0}] [llength $unconnected] \
+verdict -key supply -figure [llength $unconnected] \
+  [expr {[llength $unconnected] == 0 && $supply_pins > 0}] \
   "[llength $unconnected] of $supply_pins supply pins on no supply net[expr {[llength $unconnected] ? " ([first_names $unconnected])" : ""}]"
 
 # Check that every signal net with two pins or more has wiring
@@ -269,7 +237,8 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-verdict unrouted [expr {[llength $unrouted] == 0 && $signal_nets > 0}] [llength $unrouted] \
+verdict -key unrouted -figure [llength $unrouted] \
+  [expr {[llength $unrouted] == 0 && $signal_nets > 0}] \
   "[llength $unrouted] of $signal_nets signal nets have no wiring[expr {[llength $unrouted] ? " ([first_names $unrouted])" : ""}]"
 
 # Count the router's violations
@@ -289,9 +258,9 @@ if {[file readable $drc_report]} {
   close $channel
 }
 if {$violations < 0} {
-  verdict drc 0 missing "no report $drc_report"
+  verdict -key drc -figure missing 0 "no report $drc_report"
 } else {
-  verdict drc [expr {$violations == 0 && [llength $unread] == 0}] $violations \
+  verdict -key drc -figure $violations [expr {$violations == 0 && [llength $unread] == 0}] \
     "$violations violations, [llength $unread] unread lines, in $drc_report"
 }
 
@@ -299,10 +268,10 @@ if {$violations < 0} {
 foreach {key side corner} {setup max slow hold min fast} {
   set slack [worst_slack -$side -scene $corner]
   if {![string is double -strict $slack] || abs($slack) > 1e20} {
-    verdict $key 0 none "no timed $key path at the $corner corner"
+    verdict -key $key -figure none 0 "no timed $key path at the $corner corner"
   } else {
     set shown [format %.2f $slack]
-    verdict $key [expr {$slack >= 0}] $shown "worst $key slack $shown ps at the $corner corner"
+    verdict -key $key -figure $shown [expr {$slack >= 0}] "worst $key slack $shown ps at the $corner corner"
   }
 }
 
