@@ -557,6 +557,12 @@ measured figures.
      - 64.2%
      - limit 68% (own-checks-5), 68.7% after routing (zeb_tile_signoff_2,
        commit 7570384)
+   * - outline goal
+     - 14,560 um2
+     - 9,685 um2 of routed cells at RTL freeze over 0.68 gives 14,243 um2 of
+       core, and the core insets on an outline of the built aspect bring it to
+       about 14,520 um2, for a goal of 14,560 um2. The outline as built is
+       14,416 um2.
 
 All tile pins are placed by a script at fixed positions.
 
@@ -632,6 +638,13 @@ and the width follows from the area.
    * - placed utilization
      - 62.8%
      - limit 62%, keep-out left out (own-checks-5, commit 44e1560)
+   * - outline goal
+     - 245,700 um2
+     - 148,380 um2 at RTL freeze (10,577 of column cells, 22,472 of SRAMs and
+       115,331 of tile outlines) over 0.62 gives 239,320 um2, and the
+       keep-out's 1,200 um2 gives a core of 240,520 um2. The 2.16 um insets on
+       an outline of the built aspect bring it to about 245,800 um2, for a goal
+       of 245,700 um2. The outline as built is 241,610 um2.
 
 The blocks sit as follows in the built column, with x from the west edge
 and y from the south edge. The core is inset 2.16 um on every side.
