@@ -54,7 +54,11 @@ if {$mode eq "func"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Set SDC_VIEWS=1 to leave out the drivers while the timing views are written, because
+# write_timing_model adds the driver's delay to every arc of the view.
+if {!([info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS))} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets

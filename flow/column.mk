@@ -104,15 +104,15 @@ $(COLUMN_VIEWS)/zeb_column.lef: $(COLUMN_RESULTS)/6_final.gds $(call content,$(C
 	VIEW_OUTPUT=$@ $(call column_flow,run RUN_SCRIPT=$(COLUMN_COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=7_abstract)
 
 # Each corner is written in a run of its own.
-column_view = SIGNOFF_MODE=func VIEW_CORNER=$(1) VIEW_LIBRARY=zeb_column_$(2) VIEW_SDC=$(abspath $(COLUMN_SDC)) \
-  VIEW_OUTPUT=$(3) $(call column_flow,run RUN_SCRIPT=$(COLUMN_SCRIPTS)/timing_view.tcl RUN_LOG_NAME_STEM=7_view_$(2))
+column_view = SIGNOFF_MODE=func SDC_VIEWS=1 VIEW_CORNER=$(1) VIEW_LIBRARY=zeb_column_$(2) VIEW_SDC=$(abspath $(COLUMN_SDC)) \
+  VIEW_OUTPUT=$(3) $(call column_flow,run RUN_SCRIPT=$(COLUMN_COMMON)/write_timing_view.tcl RUN_LOG_NAME_STEM=7_view_$(2))
 
 $(COLUMN_VIEWS)/zeb_column_ss.lib: $(COLUMN_RESULTS)/6_final.gds \
-    $(call content,$(COLUMN_SDC) $(COLUMN_SCRIPTS)/timing_view.tcl $(COLUMN_COMMON)/write_timing_view.tcl)
+    $(call content,$(COLUMN_SDC) $(COLUMN_COMMON)/write_timing_view.tcl)
 	$(call column_view,slow,ss,$@)
 
 $(COLUMN_VIEWS)/zeb_column_ff.lib: $(COLUMN_RESULTS)/6_final.gds \
-    $(call content,$(COLUMN_SDC) $(COLUMN_SCRIPTS)/timing_view.tcl $(COLUMN_COMMON)/write_timing_view.tcl)
+    $(call content,$(COLUMN_SDC) $(COLUMN_COMMON)/write_timing_view.tcl)
 	$(call column_view,fast,ff,$@)
 
 column-clean:
