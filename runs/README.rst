@@ -339,3 +339,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685 and 10,577
      - column-route-5
+   * - column-write-data
+     - 5b26854
+     - zeb_column
+     - detailed routing, three flow changes on the bank write data (repeaters per SRAM row, held or released, and a later SRAM clock), none kept
+     - +5.7 before; -25.0, -39.0, +2.0 (flow)
+     - 0; -536.4, -7,869.9, 0
+     - +10.1 to +10.3
+     - 0
+     - 0
+     - 10,577 before
+     - column-write-data
