@@ -39,13 +39,23 @@ Hand-off views
      - Verilog of the column with its eight tile instances, and its
        extracted parasitics.
    * - ``zeb_column``
-     - SDC
-     - Constraints of both modes. The Tcl variable or environment variable
-       ``SIGNOFF_MODE`` selects ``func`` or ``shift``.
+     - SDC, one per mode
+     - ``zeb_column_func.sdc`` and ``zeb_column_shift.sdc``, written by the
+       timer from the routed column after it read the project's constraints
+       in that mode. Each holds the clocks, uncertainties, derates, case
+       analysis, port delays, drivers, loads and path exceptions as resolved
+       numbers and names, and reads with no other file and no variable.
    * - ``zeb_tile``
-     - LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC
+     - LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC per mode
      - The views of the tile inside the column, for flat timing of the whole
-       hierarchy.
+       hierarchy. The SDC files are written like the column's.
+
+To time the column in your own session, read the kit's Liberty of one
+corner, the tile's Liberty of the same corner, the column netlist, its SPEF
+and the SDC of the mode, and set the clocks propagated. The port delays are
+counted from a register clock pin near the mean arrival of each clock inside
+the column (``-reference_pin``), so they follow the column's own insertion
+delay, and you budget the ports against the clock at the column's pin.
 
 The column's timing model leaves out the path exceptions that name
 ``-through`` or ``-to`` points, which are the bounds on the two FIFO
@@ -57,10 +67,26 @@ estimates.
 Placement
 ---------
 
-The column is a tall rectangle of 249.75 x 967.41 um (3.9:1). Place it with its north edge
-against the NoC router, because all ports are on the north edge. The fill
-pins lie over the east part of that edge and the result pins over the west
-part.
+The column is a tall rectangle of 249.75 x 967.41 um (3.9:1). Place it in
+orientation R0 with its north edge against the NoC router, because every
+port is on the north edge, on M5. The ports lie in three groups along that
+edge, with x from the west edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - x (um)
+     - ports
+   * - 4.1 to 117.2
+     - result stream (``result_valid``, ``result_ready``, ``result_data``),
+       above the tile column
+   * - 121.2 to 137.2
+     - ``clk_fabric``, ``rst_fabric_n``, ``scan_in``, ``scan_en``,
+       ``scan_out``, ``rst_core_n`` and ``clk_core``
+   * - 141.2 to 220.8
+     - fill stream (``fill_valid``, ``fill_ready``, ``fill_data``), above
+       the feeder band
 
 The south-east corner holds a keep-out of 30 x 40 um (30 um along the south
 edge, 40 um up the east edge) for the SoC's process and thermal monitor, which
@@ -89,7 +115,10 @@ Clocks and resets
        reset is asserted. A reset must stay asserted for at least 16 cycles
        of each clock. At power-up you must assert both resets together.
 
-After power-up either reset may be asserted alone. What each does at the
+Release the resets in either order. The fill port opens on the first
+``clk_fabric`` edge at which ``fill_ready`` is high after both have ended,
+and the first beat it takes is a header. After power-up either reset may be
+asserted alone. What each does at the
 ports is given in *Zeballos-CGRA interface*, section Clocks, resets and
 modes.
 
@@ -135,3 +164,22 @@ The lengths are those of the routed layouts of run own-checks-5 (commit
 44e1560, the layout signed off at commit 7570384), where the scan shift
 simulation passed a pattern through every chain. One load of the longest
 chain takes 18,432 shift cycles, 184 us at 100 MHz.
+
+Estimates
+---------
+
+These figures rest on models that are not sign-off grade, and you should
+treat them as estimates:
+
+* The SRAM macro ``fakeram_256x128`` of the kit has a typical view only. Its
+  timing is taken at every corner with a derate of 10%, its power is counted
+  at 2.5 mW, and its IR drop follows from that figure.
+* The SRAM model characterizes its input pins only up to a slew of 227 ps.
+  In the signed-off column 427 of the 2,224 SRAM input pins see more at SS
+  (355 write data, 58 address, 8 write enable and 6 chip enable pins), up to
+  878 ps on an address pin, and there the model's setup and hold times are
+  taken from the edge of its table.
+* Power comes from a simulation without cell delays, so glitch power is left
+  out.
+* The GDS holds the SRAMs as empty cells, because the kit's macro has no
+  layout.

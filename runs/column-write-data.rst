@@ -95,6 +95,19 @@ arrived within 5 ps of where they were (542 to 559 ps against 546 to
 562 ps). The changes in slack are the spread of the repair after routing,
 about 15 ps from one run to the next on this column.
 
+SRAM input slew
+---------------
+
+The model of the SRAM characterizes its input pins up to 227 ps of slew,
+and neither the repair nor the sign-off command's electrical check holds
+the SRAM pins to that. Read on the signed-off layout with the sign-off
+extraction at SS, 427 of the 2,224 SRAM input pins are over it (355 write
+data, 58 address, 8 write enable, 6 chip enable), up to 878 ps on
+``u_bank_value7`` ``addr_in[2]``. Timing at those pins rests on the edge of
+the model's table. A slew limit on the SRAM inputs during the repair would
+add buffers in the gap and the band, which A2 showed to crowd the crossbar,
+so it needs its own run. It is listed as open.
+
 Outcome
 -------
 
