@@ -921,6 +921,102 @@ without scan (run tile-sizing, commit bba82a8). W = 16 comes nearest 36,000
 cells and is the design's value. The group buffers hold 12,288 of the
 flops at either width, so the smaller width saves only 14% of the cells.
 
+Cell count
+~~~~~~~~~~
+
+The specification estimates about 36,000 cells for a tile, 30,000 for the
+top and 320,000 for the column as placed. The routed layouts hold more, as
+the table shows. Each cell is counted once by its instance name and master
+(``make cell-count``), and fill and decap cells, which carry no logic, are
+left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - kind
+     - tile
+     - top
+     - column
+   * - logic from synthesis
+     - 20,142
+     - 35,408
+     - 196,544
+   * - scan flops
+     - 17,167
+     - 12,006
+     - 149,342
+   * - clock tree
+     - 1,552
+     - 612
+     - 13,028
+   * - timing repair
+     - 4,538
+     - 23,097
+     - 59,401
+   * - hold buffers
+     - 4,376
+     - 1,790
+     - 36,798
+   * - tap and tie
+     - 1,814
+     - 17,563
+     - 32,075
+   * - placed cells
+     - 49,589
+     - 90,476
+     - 487,188
+   * - estimate
+     - 36,000
+     - 30,000
+     - 320,000
+
+The column counts eight tiles and the top. The tile is 38% over its
+estimate, mostly in the scan flops, which the estimate counted at about
+15,000 and which every register of the group buffers needs. The top is
+three times its estimate for three reasons. Synthesis gives 48,350 cells
+where 30,000 were planned. The repair adds 23,097 buffers on the long
+crossbar, fill and SRAM wires of a column almost 1 mm tall. And the top's
+rows, which cover the band, the SRAM columns and the north strip, need
+17,397 tap cells. The synthesized top splits by unit as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - cells
+     - share
+   * - feeders with their descriptor tables
+     - 11,272
+     - 23.3%
+   * - bank read and stream registers of the crossbar
+     - 10,363
+     - 21.4%
+   * - fill and result FIFOs
+     - 10,027
+     - 20.7%
+   * - crossbar select and grant registers
+     - 9,426
+     - 19.5%
+   * - packet decoder
+     - 2,412
+     - 5.0%
+   * - result collector
+     - 1,846
+     - 3.8%
+   * - broadcast head
+     - 1,063
+     - 2.2%
+   * - arbiters, result port, reset, framer and shared logic
+     - 1,941
+     - 4.0%
+
+Only registers keep their unit's name through synthesis, so the logic
+cells are given to the unit whose registers they read, or else to the one
+they write. The counts are from ``make cell-count`` at commit 6aa9d11 on
+the layouts signed off at commit e318ca8.
+
 Implementation
 --------------
 
