@@ -972,8 +972,9 @@ left out.
      - 320,000
 
 The column counts eight tiles and the top. The tile is 38% over its
-estimate, mostly in the scan flops, which the estimate counted at about
-15,000 and which every register of the group buffers needs. The top is
+estimate. Its logic and scan flops, 37,309 cells, are near the estimate,
+and the rest is timing repair, hold buffers, the clock tree and taps, which
+the estimate left out. The top is
 three times its estimate for three reasons. Synthesis gives 48,350 cells
 where 30,000 were planned. The repair adds 23,097 buffers on the long
 crossbar, fill and SRAM wires of a column almost 1 mm tall. And the top's
