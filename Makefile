@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/sims.mk
 include flow/cells.mk
+include flow/handoff_sdc.mk
 
 .PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column picture \
   congestion-map own-checks handoff handoff-list release \
@@ -76,11 +77,12 @@ bench:
 
 # Hand-off views of both levels with their checksums
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TILE_FILES = $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_SDC)
+HANDOFF_TILE_FILES = $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+  $(filter $(TILE_VIEWS)/%,$(HANDOFF_SDC_FILES))
 HANDOFF_COLUMN_FILES = $(COLUMN_VIEW_FILES) $(COLUMN_RESULTS)/6_final.gds $(COLUMN_RESULTS)/6_final.v \
-  $(COLUMN_RESULTS)/6_final.spef $(COLUMN_SDC)
+  $(COLUMN_RESULTS)/6_final.spef $(filter $(COLUMN_VIEWS)/%,$(HANDOFF_SDC_FILES))
 
-handoff: tile-views column-final column-views
+handoff: tile-views column-final column-views handoff-sdc
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/zeb_tile $(HANDOFF)/zeb_column
 	@for file in $(HANDOFF_TILE_FILES); do \
@@ -122,14 +124,22 @@ signoff-column: column signoff-tile
 	signoff run signoff/zeb_column.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zeb_column
 
 # Release from a clean checkout
-# The tile's sign-off runs beside the column's layout flow, and the column's sign-off alone,
-# because it needs most of the memory. Nothing may be pending at a release.
+# The tile's sign-off runs beside the column's layout flow and the check of the hand-off
+# constraints, and the column's sign-off alone, because it needs most of the memory. The
+# column's is called straight, since its make target would run the tile's again. Nothing may be pending at a release.
+RELEASE_COLUMN_THREADS ?= 14
+
 release:
 	@for list in signoff/pending tb/pending; do \
 	  if [ -s $$list ]; then echo "release: $$list is not empty"; exit 1; fi; done
-	$(MAKE) --no-print-directory -j 2 --output-sync=target SIGNOFF_FLAGS=--release signoff-tile column column-views
-	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--release signoff-column
-	$(MAKE) --no-print-directory own-checks handoff handoff-list
+	@failed=""; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target SIGNOFF_FLAGS=--release \
+	  signoff-tile column-views check-handoff-sdc || failed="$$failed tile-or-handoff-sdc"; \
+	signoff run signoff/zeb_column.toml -j $(RELEASE_COLUMN_THREADS) --release --out $(BUILD)/signoff/zeb_column \
+	  || failed="$$failed column"; \
+	$(MAKE) --no-print-directory -k own-checks handoff handoff-list || failed="$$failed own-checks-or-handoff"; \
+	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
+	echo "release: PASS, both levels signed off at the release bars, the project's scripts passed, hand-off built"
 
 # Constraint and tap checks on the placed layouts
 early: early-tile early-column
