@@ -56,6 +56,13 @@ and the SDC of the mode, and set the clocks propagated. The port delays are
 counted from a register clock pin near the mean arrival of each clock inside
 the column (``-reference_pin``), so they follow the column's own insertion
 delay, and you budget the ports against the clock at the column's pin.
+One file serves both corners, so its reference pin lies within about 1 ps
+(6 ps in the tile's shift mode) of the one that each corner's own sign-off
+session picks. Note that OpenROAD, with ``scan_en`` held at 1, turns off
+the rising arc of the kit's clock gate, so in shift mode it leaves the
+registers behind clock gates untimed (in each tile 19,343 endpoints are
+timed in shift mode against 69,587 in functional mode). The sign-off command
+times them.
 
 The column's timing model leaves out the path exceptions that name
 ``-through`` or ``-to`` points, which are the bounds on the two FIFO

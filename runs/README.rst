@@ -350,3 +350,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 10,577 before
      - column-write-data
+   * - handoff-sdc
+     - 415de42
+     - both
+     - hand-off SDC per level and mode written and timed against the source constraints, 8 passed (layouts of e318ca8)
+     - agree to 0.0000 ps with the source's reference pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - handoff-sdc
