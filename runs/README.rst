@@ -361,3 +361,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - -
      - -
      - handoff-sdc
+   * - cell-count
+     - 6aa9d11
+     - both
+     - placed cells by kind on the layouts of make-signoff-e318ca8: tile 49,589, top 90,476, column 487,188
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,685 and 10,577
+     - (doc/plan.rst, Cell count)
