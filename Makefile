@@ -112,7 +112,7 @@ SIGNOFF_THREADS ?= 8
 
 signoff: signoff-tile signoff-column own-checks
 
-own-checks: column-final cell-models
+own-checks: tile-def column-final column-def cell-models
 	$(MAKE) --no-print-directory scan-sim-tile scan-sim-column reset-xcheck flat-timing clock-skew check-targets
 
 SIGNOFF_FLAGS ?=
