@@ -372,3 +372,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - -
      - 9,685 and 10,577
      - (doc/plan.rst, Cell count)
+   * - release-1.0
+     - 415de42
+     - both
+     - make release from a fresh clone: SIGNOFF PASS at the release bars at both levels (tile 28, column 30 checks), project scripts and hand-off SDC check pass, same layouts
+     - tile +19.1, column +7.3 (sign-off)
+     - 0
+     - tile +6.2, column +9.2
+     - 0
+     - 0
+     - 9,685 and 10,577
+     - release-1.0
