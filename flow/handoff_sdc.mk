@@ -29,7 +29,7 @@ $(COLUMN_VIEWS)/zeb_column_%.sdc: $(COLUMN_RESULTS)/6_final.gds $(COLUMN_TILE_VI
 
 # Comparison with the source constraints
 # Each level, mode and corner is timed in sessions of its own, as sign-off times each corner:
-# the hand-off file as written and the source with the helper side by side, then the hand-off
+# the hand-off file as written and the source with its budget procedures side by side, then the hand-off
 # file with the source's reference pins, which must agree with the source in every figure.
 HANDOFF_CHECK_WORK ?= $(abspath $(BUILD))/handoff_sdc_check
 HANDOFF_CHECK_LEVELS ?= zeb_tile zeb_column

@@ -2,7 +2,7 @@ Hand-off constraints
 ====================
 
 The project's constraints pick their mode from ``SIGNOFF_MODE`` and take the
-port budgets from a helper file of the sign-off command, which counts each
+port budgets from a procedure file of the sign-off command, which counts each
 budget from a register clock pin near the mean clock arrival. An
 integration team has neither. ``make handoff-sdc`` therefore writes one SDC
 for each level and mode from the routed database (``zeb_tile_func.sdc``,
@@ -22,7 +22,7 @@ Commit 415de42 on the layouts signed off at commit e318ca8, ``make
 check-handoff-sdc``: 8 passed, 0 failed, in 42.5 minutes. Setup and hold in
 ps, hand-off file against source constraints. The shift is how much later
 (late, early) the hand-off file's reference pin is clocked than the pin that
-the helper picks in that corner's own session.
+the budget procedures pick in that corner's own session.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ the column). The figures as written differ only by the shift of the
 reference pin. One file per mode cannot hold the pin that each corner's
 session picks, because the picks differ between corners (at the tile
 ``u_match.match_select[29]`` at SS and ``u_weight_buffer.g_entry[6].word[243]``
-at FF in sign-off), so the writer loads both corners and the helper takes
+at FF in sign-off), so the writer loads both corners and the budget procedures take
 the register nearest the mean at both. The check passes a file when each
 figure lies within 0.1 ps plus the measured shift of the source, and the
 shift within 0.3% of the period.

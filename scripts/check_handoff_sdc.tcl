@@ -1,16 +1,7 @@
 # Hand-off constraints against their source
 
-proc say {text} {
-  puts "check_handoff_sdc: $text"
-  flush stdout
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "setting $name is not given"
-  }
-  return [string trim $::env($name)]
-}
+set check_name check_handoff_sdc
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc read_text {file} {
   set channel [open $file r]
@@ -230,7 +221,7 @@ if {[catch {
       quiet_run read_sdc [list read_sdc $handoff_sdc]
     }
     source {
-      # Time the source with the sign-off mode and the helper
+      # Time the source with the sign-off mode and the budget procedures
       load_design
       set ::clock_tree_built 1
       set ::SIGNOFF_MODE $mode
@@ -239,7 +230,7 @@ if {[catch {
       set_propagated_clock [all_clocks]
 
       # Read the parasitics again after the constraints, as sign-off does
-      # Once the helper has asked for an arrival, the timer keeps each net's reduced model, which
+      # Once the budget procedures have asked for an arrival, the timer keeps each net's reduced model, which
       # a later set_load would not reach.
       quiet_run read_spef [list read_spef [setting HANDOFF_CHECK_SPEF]]
     }
@@ -281,7 +272,7 @@ if {[catch {
     [expr {[dict size [dict get $figures port]] / 2}] [dict size [dict get $figures end]]]
 
   # Measure the shift between the hand-off's reference pins and the source's
-  # The helper keeps its picks in ::clock_arrival::chosen, where sign-off reads them too.
+  # The budget procedures keep their picks in ::clock_arrival::chosen, where sign-off reads them too.
   if {$role eq "source"} {
     set chosen {}
     foreach key [array names ::clock_arrival::chosen] {

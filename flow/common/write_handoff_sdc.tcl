@@ -9,7 +9,7 @@ if {$mode ni {func shift}} {
 # Read the libraries of both corners
 # The port budgets count from a register near the mean clock arrival, which sign-off picks at
 # each corner in a session of its own, and the picks differ. With both corners loaded the
-# helper picks the register nearest the mean at both, so one file serves both corners.
+# budget procedures pick the register nearest the mean at both, so one file serves both corners.
 # check_handoff_sdc.tcl reports the shift against each corner's own pick.
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -37,7 +37,7 @@ close $file
 # Keep the reference pins off gated clock branches
 # With scan_en held high, OpenROAD's timer turns off the rising arc of the kit's clock gates,
 # their one arc without a condition, so a register behind a gate gets no rising clock in shift
-# mode and every port delay counted from it is dropped. The helper's pick stays where buffers
+# mode and every port delay counted from it is dropped. The budget procedures' pick stays where buffers
 # and inverters alone lead to it from the clock port. Elsewhere the ungated register whose early
 # and late arrivals at both corners lie nearest the pick's takes its place.
 array set net_ungated {}
