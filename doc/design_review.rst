@@ -108,7 +108,8 @@ of the plan and were handled in the same way. The plan as corrected is
        against a skew limit of 120 ps, and its input paths lose 150 ps.
      - moderate
      - The SRAM clock pins hang on the register tree of their row and arrive
-       with its registers.
+       with its registers, those of the two outer rows at each end 40 ps
+       after them for their long write data paths.
      - Flat skew report with the SRAM clock pins, slack of the SRAM input
        and output paths
    * - R10

@@ -182,10 +182,9 @@ treat them as estimates:
   timing is taken at every corner with a derate of 10%, its power is counted
   at 2.5 mW, and its IR drop follows from that figure.
 * The SRAM model characterizes its input pins only up to a slew of 227 ps.
-  In the signed-off column 427 of the 2,224 SRAM input pins see more at SS
-  (355 write data, 58 address, 8 write enable and 6 chip enable pins), up to
-  878 ps on an address pin, and there the model's setup and hold times are
-  taken from the edge of its table.
+  The column's repair holds every SRAM input to that (worst 188.4 ps at SS,
+  ``make flat-timing``), but the model's setup and hold times are the same
+  at every slew of its table, so they do not follow the slew.
 * Power comes from a simulation without cell delays, so glitch power is left
   out.
 * The GDS holds the SRAMs as empty cells, because the kit's macro has no

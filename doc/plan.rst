@@ -767,7 +767,13 @@ head of the row trunk delay every row, and a row that still clocks over
 20 ps before the tiles gets up to two buffers ahead of its own tap. Rows
 with under 100 registers share their neighbour's tap. Each SRAM hangs on a
 chain of buffers from the nearest tree or trunk net early enough for the
-chain, and early chains are delayed to within 20 ps of the registers. An
+chain, and early chains are delayed at their heads. The SRAMs of the four
+inner rows clock within 20 ps before the registers, and those of the two
+rows at each end 40 ps after them. The outer rows take their write data
+from registers in the middle of the column over up to 450 um of buffered
+wire, while their read paths into the crossbar keep 140 ps or more at SS.
+The hold paths into them, 40 ps shorter, are repaired like any other
+(``runs/column-sram-slew.rst``). An
 SRAM clocked straight from the tap would be about 150 ps early. The trunk
 buffers are SLVT, since every sink waits for them. ``clk_fabric`` has a
 small tree of its own, kept in the north strip.
@@ -1050,6 +1056,14 @@ FF, written one corner per session.
 
 The names and versions of these tools, and the step that each runs, are
 listed in the README of the tools folder.
+
+The kit's SRAM model characterizes its inputs up to a slew of 227 ps and
+states that only as the library's ``default_max_transition``, which the
+timer applies to output pins alone. The column's layout therefore reads a
+copy of the model, made by ``make`` in the build folder, that sets the same
+value on each input pin, so that the repair buffers the address and write
+data nets to it. Sign-off reads the kit's model unchanged, and the flat
+timing script checks every SRAM input against the value.
 
 Verification
 ------------

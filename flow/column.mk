@@ -43,11 +43,29 @@ $(COLUMN_RESULTS)/1_2_yosys.sdc: $(call content,$(COLUMN_SDC))
 	@mkdir -p $(COLUMN_RESULTS)
 	cp $(COLUMN_SDC) $@
 
+# SRAM model for the layout
+# The model's tables end at 227 ps of input slew, and it states that only as the library's
+# default_max_transition, which the timer applies to output pins alone. Left so, the repair
+# drove an address bit of the two lowest banks over 340 um from one INVx4, with 814 ps of
+# slew at the pins. The copy sets the default on each input pin, and the check below makes
+# sure that every input got it.
+COLUMN_SRAM_LAYOUT_LIB = $(COLUMN_BUILD)/sram/fakeram_256x128.lib
+
+$(COLUMN_SRAM_LAYOUT_LIB): $(COLUMN_SRAM_LIB)
+	@mkdir -p $(@D)
+	@limit=$$(sed -n 's/^ *default_max_transition : *\([0-9.]*\) *;.*/\1/p' $<); \
+	test -n "$$limit" || { echo "sram limits: no default_max_transition in $<"; exit 1; }; \
+	sed "s/^\( *\)direction : input *;.*/&\n\1max_transition : $$limit;/" $< > $@.new; \
+	inputs=$$(grep -c 'direction : input *;' $<); limits=$$(grep -c "^ *max_transition : $$limit;" $@.new); \
+	test "$$inputs" -gt 0 && test "$$limits" -eq "$$inputs" \
+	  || { echo "sram limits: $$limits limits for $$inputs input pins or buses"; rm -f $@.new; exit 1; }; \
+	mv $@.new $@; echo "sram limits: $@ holds $$inputs input pins or buses to $$limit ns"
+
 # Outline, macros, pins, scan swap and power grid
 column-floorplan: $(COLUMN_RESULTS)/2_floorplan.odb
 
 $(COLUMN_RESULTS)/2_floorplan.odb: $(COLUMN_RESULTS)/1_2_yosys.v $(COLUMN_RESULTS)/1_2_yosys.sdc \
-    $(COLUMN_TILE_VIEWS) $(call content,$(COLUMN_CONFIG) $(COLUMN_SCRIPTS)/geometry.tcl \
+    $(COLUMN_SRAM_LAYOUT_LIB) $(COLUMN_TILE_VIEWS) $(call content,$(COLUMN_CONFIG) $(COLUMN_SCRIPTS)/geometry.tcl \
     $(COLUMN_SCRIPTS)/outline.tcl $(COLUMN_SCRIPTS)/pins.tcl $(COLUMN_SCRIPTS)/macro_place.tcl \
     $(COLUMN_SCRIPTS)/regions.tcl $(COLUMN_SCRIPTS)/tapcell.tcl $(COLUMN_SCRIPTS)/pdn.tcl \
     $(COLUMN_SCRIPTS)/scan_swap.tcl $(COLUMN_COMMON)/scan_swap.tcl $(COLUMN_COMMON)/set_rc.tcl \

@@ -106,7 +106,9 @@ data, 58 address, 8 write enable, 6 chip enable), up to 878 ps on
 ``u_bank_value7`` ``addr_in[2]``. Timing at those pins rests on the edge of
 the model's table. A slew limit on the SRAM inputs during the repair would
 add buffers in the gap and the band, which A2 showed to crowd the crossbar,
-so it needs its own run. It is listed as open.
+so it needed its own run, which ``runs/column-sram-slew.rst`` records. The
+limit cost the write data 28 ps, and clocking the outer SRAM rows 40 ps
+later won it back.
 
 Outcome
 -------

@@ -231,6 +231,63 @@ dict for {group pins} $groups {
 }
 say "$::flat_label: worst paths in $report_file"
 
+# Hold the SRAM inputs to the slew range of the SRAM model
+# The model states the end of its tables only as default_max_transition, which the timer
+# applies to outputs alone, so neither the repair nor the sign-off command's electrical check
+# reads it at an input.
+proc sram_input_slew {} {
+  set cells [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
+  if {[llength $cells] != 16} {
+    error "expected 16 SRAMs, found [llength $cells]"
+  }
+  set library [get_property [get_property [get_lib_cells */fakeram_256x128] library] filename]
+  set channel [open $library r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit_ns]} {
+    error "no default_max_transition in $library"
+  }
+  set limit [expr {$limit_ns * 1000.0}]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    incr count
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$count == 0} {
+    error "no SRAM input pins found"
+  }
+  return [list $limit $worst $worst_pin $over $count]
+}
+
+if {$mode eq "func"} {
+  incr ::flat_checked
+  if {[catch {sram_input_slew} result]} {
+    say "FAIL sram_input_slew: $result"
+    incr ::flat_failed
+  } else {
+    lassign $result limit worst worst_pin over count
+    set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr ::flat_failed
+    }
+    say [format "%s sram_input_slew: worst %.1f ps at %s, %d of %d SRAM inputs over the model's %.0f ps" \
+      $verdict $worst $worst_pin $over $count $limit]
+  }
+}
+
 # Measure the clock tree in the same session if asked
 if {"skew" in $checks} {
   source [file join [file dirname [file normalize [info script]]] clock_skew.tcl]

@@ -23,7 +23,9 @@ TILE_LIB_SLOW ?= $(TILE_VIEWS)/zeb_tile_ss.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/zeb_tile_ff.lib
 TILE_GDS ?= $(COLUMN_PROJECT_DIR)/build/zeb_tile/results/asap7/zeb_tile/base/6_final.gds
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The layout reads a copy of the SRAM model that holds each input to the model's slew range
+# (flow/column.mk makes it), so that the repair buffers the long address and write data nets.
+SRAM_LIB = $(COLUMN_BUILD)/sram/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
 export ADDITIONAL_GDS = $(TILE_GDS)
 

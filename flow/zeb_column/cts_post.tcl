@@ -219,13 +219,33 @@ foreach iterm $::column_sram_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the early chains at their heads until each SRAM clocks within 20 ps of the registers
-for {set round 0} {$round < 6} {incr round} {
+# Clock the two SRAM rows at each end of the column 40 ps after the registers
+# Their write data come from registers in the middle of the column over up to 450 um of
+# buffered wire. Once the SRAM inputs were held to the model's slew range, these paths missed
+# by up to 23 ps at sign-off, and still by 7 ps with these rows clocked 20 ps after the
+# registers. Their read paths into the crossbar keep 140 ps or more at SS, and the repair
+# mends the hold paths that the later edge shortens. The inner rows clock within 20 ps
+# before the registers.
+set row_heights {}
+foreach chain $chains {
+  lappend row_heights [[[lindex $chain 0] getInst] getLocation]
+}
+set row_heights [lsort -integer -unique [lmap location $row_heights { lindex $location 1 }]]
+set outer_rows [concat [lrange $row_heights 0 1] [lrange $row_heights end-1 end]]
+set due [dict create]
+foreach chain $chains {
+  set iterm [lindex $chain 0]
+  set height [lindex [[$iterm getInst] getLocation] 1]
+  dict set due [[$iterm getInst] getName] [expr {$height in $outer_rows ? $target + 40.0 : $target - 20.0}]
+}
+
+# Delay the early chains at their heads until each SRAM clocks at its time
+for {set round 0} {$round < 8} {incr round} {
   set added 0
   foreach chain $chains {
     lassign $chain iterm head
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin arrival_max_rise] >= $target - 20.0} {
+    if {[get_property $pin arrival_max_rise] >= [dict get $due [[$iterm getInst] getName]]} {
       continue
     }
     set input [[$head findITerm A] getNet]
@@ -250,8 +270,9 @@ for {set round 0} {$round < 6} {incr round} {
 foreach chain $chains {
   lassign $chain iterm head
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  utl::info FLW 966 [format "Column clock: %s clocks at %.1f ps against %.1f ps at the registers." \
-    [[$iterm getInst] getName] [get_property $pin arrival_max_rise] $target]
+  utl::info FLW 966 [format "Column clock: %s clocks at %.1f ps, due at %.1f ps, registers at %.1f ps." \
+    [[$iterm getInst] getName] [get_property $pin arrival_max_rise] \
+    [dict get $due [[$iterm getInst] getName]] $target]
 }
 
 # Clock the broadcast head's data registers one buffer late
