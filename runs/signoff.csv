@@ -9,11 +9,11 @@ zeb_column,core_area_um2,236371
 zeb_column,die_area_um2,241611
 zeb_column,excepted_endpoints,2176
 zeb_column,exceptions,10
-zeb_column,hold_slack_ns,0.009225
+zeb_column,hold_slack_ns,0.009262
 zeb_column,max_delays_ns,10.709
 zeb_column,period_ns,0.709
 zeb_column,power_mw,307.745
-zeb_column,setup_slack_ns,0.00729
+zeb_column,setup_slack_ns,0.03068
 zeb_column,synth_cells,48350
 zeb_column,timed_endpoints,63238
 zeb_column,wire_length_um,2.58056e+06
