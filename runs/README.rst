@@ -372,10 +372,10 @@ report or the named sign-off run gives it. Records of the runs are the
      - -
      - 9,685 and 10,577
      - (doc/plan.rst, Cell count)
-   * - release-1.0
+   * - release-415de42
      - 415de42
      - both
-     - make release from a fresh clone: SIGNOFF PASS at the release bars at both levels (tile 28, column 30 checks), project scripts and hand-off SDC check pass, same layouts
+     - make release from a fresh clone: SIGNOFF PASS at the release bars at both levels (tile 28, column 30 checks), project scripts and hand-off SDC check pass, same layouts; the target checks needed the own-checks dependency fix of d561d31
      - tile +19.1, column +7.3 (sign-off)
      - 0
      - tile +6.2, column +9.2
@@ -383,3 +383,47 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685 and 10,577
      - release-1.0
+   * - release-fd36c4f
+     - fd36c4f
+     - both
+     - make release from a fresh clone in 1 h 40 min, one command end to end: SIGNOFF PASS at the release bars at both levels (tile 28, column 30 checks), project scripts and hand-off SDC check pass, same layouts as make-signoff-e318ca8
+     - tile +19.1, column +7.3 (sign-off)
+     - 0
+     - tile +6.2, column +9.2
+     - 0
+     - 0
+     - 9,685 and 10,577
+     - release-1.0
+   * - column-sram-slew-c1
+     - c5f1f89 (working tree)
+     - zeb_column
+     - GDS and sign-off timing: SRAM inputs held to the model's 227 ps (0 of 2,208 over, 400 before), write data to the outer SRAM rows miss
+     - -22.6 (sign-off), -1.8 (flow)
+     - -126.8 (sign-off, 13 endpoints)
+     - not read
+     - 3 / 3 / 202 at global route
+     - 0
+     - design area 149,017
+     - column-sram-slew
+   * - column-sram-slew-c2
+     - c5f1f89 (working tree)
+     - zeb_column
+     - GDS and sign-off timing: as C1, the outer SRAM rows clocked 20 ps after the registers
+     - -6.7 (sign-off), +1.9 (flow)
+     - -6.7 (sign-off, 1 endpoint)
+     - not read
+     - 3 / 3 / 169 at global route
+     - 0
+     - design area 149,007
+     - column-sram-slew
+   * - column-sram-slew-c3
+     - c5f1f89
+     - zeb_column
+     - GDS and sign-off timing: as C1, the outer SRAM rows clocked 40 ps after the registers, kept; flat timing, skew 67.7 ps and insertion 582.7 ps pass
+     - +30.7 (sign-off), +50.4 (flow)
+     - 0
+     - +9.3 (sign-off)
+     - 2 / 3 / 210 at global route
+     - 0
+     - design area 149,035
+     - column-sram-slew
