@@ -113,7 +113,7 @@ Clocks and resets
      - 709 ps (1.41 GHz). In functional mode only the scan ports are timed
        to it, so its insertion delay inside the column needs no balancing
        with the SoC clock tree. The limit is 650 ps, and the routed column of
-       commit 44e1560 reaches 609.2 ps at SS (run column-route-5).
+       commit f88d7a5 reaches 582.7 ps at SS (run release-1.0).
    * - ``clk_fabric``
      - 1000 ps, asynchronous to ``clk_core``. The fill and result streams
        are timed to it with 380 ps outside the column on each side.
@@ -137,12 +137,12 @@ it from above. The static IR drop within the column is at most 3% per rail,
 shared as 1.0% in the tiles and 2.0% in the column's top level. The drop of
 the SoC grid up to the column comes on top of that and is yours to budget.
 Each of the 16 SRAMs is counted at 2.5 mW, an estimate. Under the sustained
-workload the whole column draws 307.7 mW at the typical corner, of which the
-eight tiles take 148 mW (sign-off run zeb_column_signoff at commit 7570384).
+workload the whole column draws 308.2 mW at the typical corner, of which the
+eight tiles take 148 mW (sign-off run release-1.0 at commit f88d7a5).
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the SRAM share is the estimate above. The routed column drops
-0.93% of the supply within its top level and each tile 0.23% (the same run
-and zeb_tile_signoff_2).
+1.34% of the supply within its top level (VSS, 0.94% on VDD) and each tile
+0.23% (the same run).
 
 Scan
 ----

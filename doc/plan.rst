@@ -784,20 +784,22 @@ small tree of its own, kept in the north strip.
 
    * - quantity
      - limit
-     - measured (run column-route-5, commit 44e1560)
+     - measured (run release-1.0, commit f88d7a5)
    * - skew over the ``clk_core`` sinks of tiles, column and SRAMs, flat
      - 120 ps
-     - 106.9 ps at SS, 63.6 ps at FF
+     - 67.7 ps at SS, 40.3 ps at FF
    * - insertion delay, flat
      - 650 ps
-     - 609.2 ps at SS, 380.4 ps at FF
+     - 582.7 ps at SS, 368.4 ps at FF
    * - column trunk to the tile pins
      - 395 ps
-     - 297.4 to 303.8 ps at SS
+     - 294.9 to 300.4 ps at SS
 
 The budget of the column trunk is the insertion limit less the 255 ps of the
-tile tree. The latest sinks are the broadcast head's data registers, which
-clock one buffer late on purpose to give the crossbar paths into them time.
+tile tree. The latest sinks are the clock pins of the outer SRAM rows,
+which clock 40 ps after the registers on purpose, and the broadcast head's
+data registers, which clock one buffer late to give the crossbar paths into
+them time.
 
 Power grid
 ----------
@@ -824,7 +826,7 @@ The drops of the two levels add, so the 3% limit per rail is shared out.
      - 0.23% (zeb_tile_signoff_2)
    * - column
      - 2.0%
-     - 0.93% (zeb_column_signoff)
+     - 1.34% on VSS, 0.94% on VDD (release-1.0)
 
 Each SRAM is counted at 2.5 mW, 40 mW for all 16. That figure is an estimate,
 and the IR-drop results that rest on it are estimates too. The cell power
@@ -946,32 +948,32 @@ left out.
      - column
    * - logic from synthesis
      - 20,142
-     - 35,408
-     - 196,544
+     - 35,050
+     - 196,186
    * - scan flops
      - 17,167
      - 12,006
      - 149,342
    * - clock tree
      - 1,552
-     - 612
-     - 13,028
+     - 688
+     - 13,104
    * - timing repair
      - 4,538
-     - 23,097
-     - 59,401
+     - 22,849
+     - 59,153
    * - hold buffers
      - 4,376
-     - 1,790
-     - 36,798
+     - 1,905
+     - 36,913
    * - tap and tie
      - 1,814
      - 17,563
      - 32,075
    * - placed cells
      - 49,589
-     - 90,476
-     - 487,188
+     - 90,061
+     - 486,773
    * - estimate
      - 36,000
      - 30,000
@@ -982,7 +984,7 @@ estimate. Its logic and scan flops, 37,309 cells, are near the estimate,
 and the rest is timing repair, hold buffers, the clock tree and taps, which
 the estimate left out. The top is
 three times its estimate for three reasons. Synthesis gives 48,350 cells
-where 30,000 were planned. The repair adds 23,097 buffers on the long
+where 30,000 were planned. The repair adds 22,849 buffers on the long
 crossbar, fill and SRAM wires of a column almost 1 mm tall. And the top's
 rows, which cover the band, the SRAM columns and the north strip, need
 17,397 tap cells. The synthesized top splits by unit as follows.
@@ -1021,8 +1023,8 @@ rows, which cover the band, the SRAM columns and the north strip, need
 
 Only registers keep their unit's name through synthesis, so the logic
 cells are given to the unit whose registers they read, or else to the one
-they write. The counts are from ``make cell-count`` at commit 6aa9d11 on
-the layouts signed off at commit e318ca8.
+they write. The counts are from ``make cell-count`` at commit f88d7a5 on the
+layouts of run release-1.0.
 
 Implementation
 --------------

@@ -395,7 +395,7 @@ report or the named sign-off run gives it. Records of the runs are the
      - 9,685 and 10,577
      - release-1.0
    * - column-sram-slew-c1
-     - c5f1f89 (working tree)
+     - fd36c4f (working tree)
      - zeb_column
      - GDS and sign-off timing: SRAM inputs held to the model's 227 ps (0 of 2,208 over, 400 before), write data to the outer SRAM rows miss
      - -22.6 (sign-off), -1.8 (flow)
@@ -406,7 +406,7 @@ report or the named sign-off run gives it. Records of the runs are the
      - design area 149,017
      - column-sram-slew
    * - column-sram-slew-c2
-     - c5f1f89 (working tree)
+     - fd36c4f (working tree)
      - zeb_column
      - GDS and sign-off timing: as C1, the outer SRAM rows clocked 20 ps after the registers
      - -6.7 (sign-off), +1.9 (flow)
@@ -427,3 +427,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - design area 149,035
      - column-sram-slew
+   * - release-1.0
+     - f88d7a5
+     - both
+     - make release from a fresh clone in 1 h 49 min, one command end to end: SIGNOFF PASS at the release bars at both levels (tile 28, column 30 checks), project scripts (with sram_input_slew) and hand-off SDC check pass; column as column-sram-slew-c3
+     - tile +19.1, column +30.7 (sign-off)
+     - 0
+     - tile +6.2, column +9.3
+     - 0
+     - 0
+     - 9,685 and 10,725
+     - release-1.0

@@ -2,8 +2,8 @@ Column SRAM input slew
 ======================
 
 The kit's SRAM model characterizes its inputs up to a slew of 227 ps. On the
-column signed off as release 1.0 (layout of run make-signoff-e318ca8, rebuilt
-to the same DEF at commit fd36c4f), 400 of the 2,208 SRAM data, address and
+column signed off before (layout of run make-signoff-e318ca8, rebuilt to the
+same DEF by the release run at commit fd36c4f), 400 of the 2,208 SRAM data, address and
 control inputs were over it at SS with the flow's extraction, up to 814.3 ps
 on ``u_bank_value7`` ``addr_in[2]``. The sign-off extraction read 878 ps
 there. Neither the repair nor the sign-off command's electrical check had
@@ -42,7 +42,7 @@ default on each input pin (``flow/column.mk`` writes it into the build folder
 and fails when the default is missing or an input is left out). Sign-off
 still reads the kit's model. The flat timing script gained the check
 ``sram_input_slew``, which reads the limit from the model and fails on any
-SRAM input above it. On the release 1.0 layout it fails::
+SRAM input above it. On that layout it fails::
 
   flat_timing: FAIL sram_input_slew: worst 814.3 ps at u_bank_value7.u_macro/addr_in[2], 400 of 2208 SRAM inputs over the model's 227 ps
 
@@ -56,8 +56,8 @@ at each end later than the registers (``flow/zeb_column/cts_post.tcl``),
 registers as before. C3 is kept.
 
 Each attempt was built from placement (C1) or from the clock tree (C2, C3)
-on the synthesized netlist and floorplan of the release build, with the
-release build's tile, at 8 threads, and timed by ``signoff run --only
+on the synthesized netlist and floorplan of the fd36c4f release build, with
+that build's tile, at 8 threads, and timed by ``signoff run --only
 timing`` on the column. The flow's figures use its own extraction.
 
 .. list-table::
@@ -69,7 +69,7 @@ timing`` on the column. The flow's figures use its own extraction.
      - worst setup, sign-off
      - worst hold, sign-off (FF)
      - flat skew, insertion (SS)
-   * - release 1.0
+   * - before (release run at fd36c4f)
      - 400 of 2,208, worst 814.3 ps
      - +5.7 (crossbar)
      - +7.3 (write data to ``u_bank_index7``)
@@ -95,7 +95,7 @@ timing`` on the column. The flow's figures use its own extraction.
      - 67.7, 582.7 ps
 
 The flat skew and insertion delay fell because the latest sinks of the
-release layout were the broadcast head's delayed registers, at 609.2 ps,
+earlier layout were the broadcast head's delayed registers, at 609.2 ps,
 and in C2 and C3 they clock earlier. In C3 the latest sink is the clock pin
 of ``u_bank_value6``, at 582.7 ps. The design area grew from 148,887 to
 149,035 um2, and the router left no violation in any of them. The global
@@ -109,8 +109,15 @@ SRAM 139.5 ps (``u_bank_value7``). The crossbar's figure moved from +1.9 to
 +50.4 ps between C2 and C3 with nothing changed in the crossbar, which is
 the spread of the repair after routing on this column. The sign-off command
 read the write data paths 20 to 37 ps slower than the flow's extraction in
-every run. C3 was then signed off in full and released; the figures of that
-run are in the runs table.
+every run.
+
+C3 was then rebuilt from a fresh clone by ``make release`` at commit
+f88d7a5 to the same DEF and signed off in full (run release-1.0, recorded in
+``runs/release-1.0.rst``): SIGNOFF PASS at the release bars, setup +30.7 ps,
+hold +9.3 ps. Its cell area grew from 10,577 to 10,725 um2, and the column's
+static IR drop on VSS from 0.93% to 1.34% (0.94% on VDD) against the level's
+2.0%, at mid-height in the gap where the write data registers and their new
+buffers sit.
 
 What was not done
 -----------------
