@@ -78,7 +78,10 @@ Fill packets
 
 The fill stream carries packets. The first beat of a packet is its header.
 Bits 1:0 of the header give the kind, and bits that the tables below do not
-name must be written as zero.
+name must be written as zero. A header that breaks this rule, and a
+descriptor write to feeder 9 to 15, still take the effect described below,
+and they set the packet error flag that the next status beat reports (see
+Run status beat).
 
 ============ ===== =========================================== ===============
 kind         bits  header fields                               beats
@@ -89,7 +92,7 @@ descriptor   1     11:8 feeder, 19:16 slot, 34:24 first L,     1
 context      2     15:8 tile mask, 19:16 pass,                 1
                    23:20 accumulator, 24 clear
 run          3     19:16 pass count minus one, 47:32 drain     1
-                   mask
+                   mask, 48 status
 ============ ===== =========================================== ===============
 
 Bank write
@@ -112,10 +115,13 @@ Run
   ``u_tile<t>``, for all eight tiles, and updates the accumulator that
   context entry ``p`` of that tile names. If bit ``p`` of the drain mask is
   set, the pass is drained: after the update, the accumulators of all eight
-  tiles are sent on the result stream.
+  tiles are sent on the result stream. If ``status`` is set, the run ends
+  with a status beat on the result stream.
 
 Packets take effect in the order in which they arrive. A run packet holds
 every later packet until all eight tiles have finished the run's last pass.
+A run packet with ``status`` set holds every later packet for longer, until
+its status beat has been written into the result FIFO.
 The fill FIFO takes up to 8 beats behind it, and ``fill_ready`` then stays
 low until the run has ended. You can therefore tell that a run has ended when
 a packet sent behind it is taken in, or when the ninth beat sent behind it is
@@ -150,6 +156,74 @@ for a drained pass. Runs whose drained passes come faster than that are held
 back by the result port: the tiles stall a drained pass until its sum has
 room in a 4-entry queue in each tile.
 
+Run status beat
+---------------
+
+A run packet with ``status`` set (bit 48) ends with exactly one extra beat on
+the result stream, the status beat. It follows every result beat of its run
+and comes before any beat of a later run. A run with no drained pass gives
+the status beat alone. A run with ``status`` 0 behaves exactly as in release
+1.0: the same beats in the same order and the same cycle counts.
+
+=========== ===================================================================
+bits        field
+=========== ===================================================================
+15:0        run number: runs accepted since ``rst_core_n``, this one included,
+            modulo 65,536. The first run after reset is 1. Runs with
+            ``status`` 0 are counted too.
+20:16       drained passes of the run, 0 to 16. The run gave twice this
+            number of result beats ahead of the status beat.
+31:21       0
+63:32       run cycles, saturating at 4,294,967,295
+64          packet error
+127:65      0
+=========== ===================================================================
+
+Run cycles
+  The number of ``clk_core`` cycles that the packet decoder spends in the
+  run state, that is, the number of rising ``clk_core`` edges at which
+  ``u_fill_decoder.running`` is 1 during the run. The decoder sets
+  ``running`` on the edge after it takes the run header and clears it on the
+  edge after the done chain reports the run's last pass finished in every
+  tile, as in release 1.0. In a run with ``status`` set, that edge sets
+  ``u_fill_decoder.status_pending``, which holds later packets until the
+  edge that writes the status beat into the result FIFO. The count includes
+  stalls from bank conflicts and from a full result path, and the done
+  chain's latency, which depends on the tile that finishes last. For the
+  ``T0`` run (one drained pass, one group on each side, on the idle design)
+  it is 34. It is 35 if coordinate 15 of the two groups differs (for example
+  when one group has 16 nonzeros and the other ends in padding), because the
+  merge then retires the two windows in separate cycles.
+
+Packet error
+  Set by a header beat with a nonzero bit in bits 255:2 that the packet
+  table does not name for its kind, and by a descriptor write to feeder 9 to
+  15. It stays set until a status beat is written into the result FIFO,
+  which reports it and clears it in the same cycle. Because a status run
+  holds every later packet until that write, no header can meet it, and an
+  error always belongs to exactly one status beat. The packets that set it
+  keep their release 1.0 effect.
+
+Pair tag
+  Result beats pass through the result FIFO tagged as the first or second
+  beat of their pair, and after ``rst_fabric_n`` the result port drops beats
+  up to the next first beat. The status beat is written tagged as a first
+  beat, and it leaves the result collector's pair tag, receive slots, count
+  and drain credits as they were, so no pair is split and ``u_tile0`` gets
+  no extra credit.
+
+Flow control
+  With ``result_ready`` low the status beat waits in the result FIFO like a
+  result beat, and it is never lost or repeated. At most one status beat is
+  waiting to be written at any time.
+
+Reset
+  ``rst_core_n`` clears the run number and the packet error flag. A compute
+  reset during a run with ``status`` set drops the run's status beat with
+  the rest of the run. A fabric reset drops a status beat not yet taken,
+  like a result beat, and the result stream resumes with the next first
+  beat, which may be a status beat.
+
 Ordering and conflicts
 ----------------------
 
@@ -173,6 +247,14 @@ result_ready held low                  Drained passes wait in the tiles, the dra
                                        result FIFO. A tile whose queue of finished sums is full starts no
                                        further drained pass, and passes that are not drained go on. Nothing
                                        is lost.
+status beat and result beats of a run  The status beat is written into the result FIFO after the last result
+                                       beat of its run, once every result beat of that run and of earlier
+                                       runs has been written.
+status run and the next packet         The next packet waits until the status beat is in the result FIFO.
+                                       With ``result_ready`` low and the FIFO full, that can be long after
+                                       the tiles have finished.
+malformed header and a status beat     Cannot meet in one cycle. The error is reported by the first status
+                                       beat written after the header, and cleared by it.
 ====================================== =====================================================================
 
 Throughput
@@ -348,3 +430,23 @@ pass the beat of the other half on unchanged. ``u_tile3`` sends the beat of
 tiles 0 to 3 of a pass ahead of the beat of tiles 4 to 7 of that pass, so
 beats reach the column in the order of the result stream. ``u_tile7``
 ignores ``drain_in_*``.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds the run status beat and nothing else. The SoC's driver gets
+an end-of-run event, the run's compute time and a sign of a malformed packet
+on the result stream, which it already reads.
+
+====================================== ======================================================================
+item                                   change
+====================================== ======================================================================
+run header bit 48                      was reserved (written as zero), now ``status``
+result stream                          one status beat at the end of each run with ``status`` set
+holding of later packets               a run with ``status`` set holds them until its status beat is in the
+                                       result FIFO, a run with ``status`` 0 as before
+header checks                          a malformed header or a descriptor write to feeders 9 to 15 sets the
+                                       packet error flag, with no other change in its effect
+ports, tile, banks, timing             unchanged
+====================================== ======================================================================
+
