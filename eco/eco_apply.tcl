@@ -1,0 +1,590 @@
+# Functional ECO on the routed column
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir $::env(REPORTS_DIR)
+file mkdir $report_dir
+
+# Note the cells of the start, and which of them the router must not move
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getPlacementStatus]
+}
+utl::info FLW 1001 "ECO: [dict size $start_cells] cells in the start layout."
+
+# Take out the fill and open the routing for changes
+# The fill is noted first, so that it can go back wherever no new cell stands.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# Read the patch
+set plan [open $::env(ECO_PLAN) r]
+set lines [split [read $plan] "\n"]
+close $plan
+
+proc plan_net {kind name} {
+  set block [ord::get_db_block]
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+    }
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 1002 "ECO: the layout has no net $name."
+      }
+    }
+    port {
+      set term [$block findBTerm $name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        utl::error FLW 1003 "ECO: the layout has no port net $name."
+      }
+      set net [$term getNet]
+    }
+    default {
+      utl::error FLW 1004 "ECO: unknown net kind $kind."
+    }
+  }
+  return $net
+}
+
+# Swap a new flop for its scan twin
+proc scan_master {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
+    return SDF${edge}x${drive}_$suffix
+  }
+  return $master_name
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set added {}
+set new_flops {}
+set clock_pins {}
+set removed {}
+foreach line $lines {
+  set fields [split [string trim $line]]
+  if {[llength $fields] == 0} {
+    continue
+  }
+  switch [lindex $fields 0] {
+    cell {
+      lassign $fields - name master_name
+      set master_name [scan_master $master_name]
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        utl::error FLW 1005 "ECO: no cell $master_name."
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      lappend added $inst
+      if {[string match SDF* $master_name]} {
+        lappend new_flops $inst
+        [$inst findITerm SE] connect $scan_enable
+      }
+    }
+    connect {
+      lassign $fields - name pin kind net_name
+      set iterm [[$block findInst $name] findITerm $pin]
+      set net [plan_net $kind $net_name]
+      $iterm connect $net
+      touch $net
+    }
+    clock {
+      lassign $fields - name pin port
+      lappend clock_pins [list [$block findInst $name] $pin $port]
+    }
+    rewire {
+      lassign $fields - name pin kind net_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 1006 "ECO: the layout has no cell $name."
+      }
+      set iterm [$inst findITerm $pin]
+      touch [$iterm getNet]
+      $iterm disconnect
+      set net [plan_net $kind $net_name]
+      $iterm connect $net
+      touch $net
+    }
+    rewire_port {
+      lassign $fields - name kind net_name
+      set term [$block findBTerm $name]
+      touch [$term getNet]
+      $term disconnect
+      set net [plan_net $kind $net_name]
+      $term connect $net
+      touch $net
+    }
+    remove {
+      set inst [$block findInst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+    default {
+      utl::error FLW 1007 "ECO: unparsed plan line: $line"
+    }
+  }
+}
+utl::info FLW 1008 "ECO: [llength $added] cells added, [llength $new_flops] of them scan flops,\
+  [llength $removed] registers removed."
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+# Sweep the gates that drive nothing any more
+# Buffers, gates and ties whose every output has lost its loads go, round after round, back
+# to the registers and ports. Registers, macros and cells without outputs stay.
+proc drives_nothing {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+set swept {}
+set candidates [lmap inst [$block getInsts] { $inst getName }]
+while {[llength $candidates] > 0} {
+  set next {}
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_register $inst] || ![drives_nothing $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        touch $net
+        if {![$iterm isOutputSignal]} {
+          lappend inputs $net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    lappend swept $name
+    foreach net $inputs {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend next [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+  set candidates [lsort -unique $next]
+}
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 1009 "ECO: [llength $swept] cells swept."
+
+# Place each new cell at the middle of the cells it connects to
+# New cells that only meet other new cells take their places from those in later rounds.
+proc place_near {inst {fanout_limit 40}} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] > $fanout_limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+        set box [$neighbour getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+set unplaced $added
+for {set round 0} {$round < 20 && [llength $unplaced] > 0} {incr round} {
+  set left {}
+  foreach inst $unplaced {
+    if {![place_near $inst]} {
+      lappend left $inst
+    }
+  }
+  set unplaced $left
+}
+set left {}
+foreach inst $unplaced {
+  if {![place_near $inst 100000]} {
+    lappend left $inst
+  }
+}
+set unplaced $left
+if {[llength $unplaced] > 0} {
+  utl::error FLW 1010 "ECO: [llength $unplaced] new cells meet no placed cell."
+}
+
+# Legalize the new cells with every start cell locked
+proc lock_start {lock} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} {
+      continue
+    }
+    if {$lock} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif {[$inst getPlacementStatus] eq "LOCKED" && [dict get $::start_cells $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+lock_start 1
+detailed_placement
+lock_start 0
+check_placement -verbose
+
+# Hang each new flop on the nearest leaf of its clock tree
+# A leaf is a net from a clock buffer to flop clock pins of the same clock.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sink ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {$sink eq "" && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set sink $iterm
+    }
+  }
+  if {$driver eq "" || $sink eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins [[$sink getInst] getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set box [$driver getBBox]
+  lappend leaves [list $net [get_name [lindex $clocks 0]] [$box xMin] [$box yMin]]
+}
+utl::info FLW 1011 "ECO: [llength $leaves] clock leaf nets."
+
+foreach entry $clock_pins {
+  lassign $entry inst pin port
+  set box [$inst getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net clock x y
+    if {$clock ne $port} {
+      continue
+    }
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1012 "ECO: no leaf of $port for [$inst getName]."
+  }
+  [$inst findITerm $pin] connect $best
+  $best setSigType CLOCK
+  touch $best
+}
+
+# Stitch the new flops into chains 0 to 7 in pairs
+# Each pair goes in behind the nearest flop of those chains, so the chains keep their parity
+# and their end inverters. Chain 8 holds clk_fabric flops alone and is left as it is.
+set chains [dict create]
+set inverted [dict create]
+set channel [open $::env(ECO_START_CHAINS) r]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  dict set chains [lindex $line 0] [lrange $line 3 end]
+  dict set inverted [lindex $line 0] [lindex $line 2]
+}
+close $channel
+
+proc qn_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "eco_scan_[$inst getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set hosts {}
+dict for {chain names} $chains {
+  if {$chain > 7} {
+    continue
+  }
+  foreach name [lrange $names 0 end-1] {
+    set box [[$block findInst $name] getBBox]
+    lappend hosts [list $chain $name [$box xMin] [$box yMin]]
+  }
+}
+set ordered [lsort -command {apply {{a b} {
+  set ya [[lindex $a 0] yMin]
+  set yb [[lindex $b 0] yMin]
+  if {$ya != $yb} { return [expr {$ya < $yb ? -1 : 1}] }
+  return [expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}]
+}}} [lmap inst $new_flops { list [$inst getBBox] $inst }]]
+set ordered [lmap entry $ordered { lindex $entry 1 }]
+set inserted [dict create]
+for {set index 0} {$index < [llength $ordered]} {incr index 2} {
+  set group [lrange $ordered $index [expr {$index + 1}]]
+  set box [[lindex $group 0] getBBox]
+  set best ""
+  foreach host $hosts {
+    lassign $host chain name x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $chain $name]
+    }
+  }
+  lassign $best - chain name
+  set names [dict get $chains $chain]
+  set position [lsearch -exact $names $name]
+  set successor [[$block findInst [lindex $names [expr {$position + 1}]]] findITerm SI]
+  set previous [qn_net [$block findInst $name]]
+  touch $previous
+  foreach inst $group {
+    [$inst findITerm SI] connect $previous
+    set previous [qn_net $inst]
+    touch $previous
+  }
+  $successor disconnect
+  $successor connect $previous
+  dict set chains $chain [linsert $names [expr {$position + 1}] {*}[lmap inst $group { $inst getName }]]
+  dict incr inserted $chain [llength $group]
+}
+
+# Mend the parity of a chain that took an odd number
+dict for {chain count} $inserted {
+  if {$count % 2 == 0} {
+    continue
+  }
+  set names [dict get $chains $chain]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set last_net [qn_net [$block findInst [lindex $names end]]]
+  if {[dict get $inverted $chain]} {
+    set inverter [$block findInst "scan_chain${chain}_inverter"]
+    set old_net [$port getNet]
+    lappend removed [$inverter getName]
+    odb::dbInst_destroy $inverter
+    $port disconnect
+    odb::dbNet_destroy $old_net
+    $port connect $last_net
+    dict set inverted $chain 0
+  } else {
+    set master [$db findMaster INVx2_ASAP7_75t_L]
+    set inverter [odb::dbInst_create $block $master "eco_scan_chain${chain}_inverter"]
+    set box [[$block findInst [lindex $names end]] getBBox]
+    $inverter setLocation [$box xMin] [$box yMin]
+    $inverter setPlacementStatus PLACED
+    lappend added $inverter
+    set old_net [$port getNet]
+    $port disconnect
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+    [$inverter findITerm A] connect $last_net
+    set out_net [odb::dbNet_create $block "eco_scan_chain${chain}_out"]
+    [$inverter findITerm Y] connect $out_net
+    $port connect $out_net
+    touch $out_net
+    dict set inverted $chain 1
+  }
+  touch $last_net
+}
+
+set channel [open [file join $report_dir scan_chains.rpt] w]
+puts $channel "# chain flops inverter flop_names_from_scan_in"
+dict for {chain names} $chains {
+  puts $channel "$chain [llength $names] [dict get $inverted $chain] $names"
+  utl::info FLW 1013 "ECO: chain $chain has [llength $names] flops, [expr {[dict exists $inserted $chain] ? [dict get $inserted $chain] : 0}] of them new."
+}
+close $channel
+
+# Repair the patched logic alone
+# Every start cell and every net that the patch left alone is held, so the repair can only
+# size the new cells and buffer the new and rewired nets.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Legalize the repair's buffers and count every net the patch reaches
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![$inst isPlaced]} {
+    utl::error FLW 1014 "ECO: [$inst getName] was left unplaced."
+  }
+}
+lock_start 1
+detailed_placement
+lock_start 0
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# Route the touched nets again
+set rerouted 0
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco.rpt]
+detailed_route -output_drc [file join $report_dir 5_route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 0
+
+# Fill the rows again
+# The start's fill goes back where it does not overlap a new cell, and the rest of each
+# gap is filled anew.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set right [expr {$x + [$master getWidth]}]
+  set clear 1
+  if {[dict exists $rows $y]} {
+    foreach span [dict get $rows $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+        set clear 0
+        break
+      }
+    }
+  }
+  if {$clear} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus [dict get $start_cells $name]
+    incr restored
+  }
+}
+utl::info FLW 1016 "ECO: $restored of [llength $fillers] fill cells back in place."
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# Write the patched layout and what changed
+set added_now {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend added_now "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+set gone {}
+dict for {name status} $start_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend gone $name
+  }
+}
+set channel [open [file join $report_dir eco_cells.rpt] w]
+puts $channel "# added cells, fill included: [llength $added_now]"
+puts $channel [join $added_now "\n"]
+puts $channel "# removed cells: [llength $gone]"
+puts $channel [join $gone "\n"]
+close $channel
+utl::info FLW 1015 "ECO: [llength $added_now] cells added with fill, [llength $gone] start cells removed,\
+  $rerouted nets routed again."
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
