@@ -187,3 +187,71 @@ of the plan and were handled in the same way. The plan as corrected is
        take about 88% of them (*Zeballos-CGRA design plan*, section Crossbar
        track budget).
      - Global route of the column (overflow, congestion map, layer use)
+
+Release 1.1 change
+------------------
+
+The run status beat of release 1.1 (*Zeballos-CGRA interface*, sections Run
+status beat and Changes from release 1.0) was read against the interface
+and the release 1.0 top-level RTL before its RTL was written. The change was
+corrected for each finding below. The tests named here are in the release
+1.1 patch, and the last column says where each stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With ``result_ready`` low and the result path full, run A (status
+       set, one drained pass) finishes in the tiles, so the decoder takes
+       runs B and C, which end too. Three status beats then wait where one
+       record is kept, and an error seen after A ends is reported in A's
+       beat or cleared unreported.
+     - serious
+     - A run with ``status`` set holds every later packet until its status
+       beat is in the result FIFO. The error flag is sampled and cleared at
+       that write.
+     - ``test=status`` (back-to-back status runs with ``result_ready`` held
+       low and a malformed packet between them); passed in the simulator on
+       the patched tree
+   * - C2
+     - Run A's pair is tagged first and second and its status beat toggles
+       the tag, so run B's pair is tagged second and first. A fabric reset
+       with B's first beat at the FIFO head drops it, and every later pair
+       is read one beat out of step.
+     - serious
+     - The status beat is written tagged first and leaves the collector's
+       pair tag, slots, count and credits unchanged.
+     - ``test=status_reset`` (fabric reset with a status beat and a pair in
+       the result FIFO); passed in the simulator on the patched tree
+   * - C3
+     - The decoder learns of the last pass through the done chain 3 to 10
+       cycles after it ends, so a count "until every tile has finished"
+       differs from any counter by a data-dependent amount, and tests that
+       bound it from above pass a counter that stops early.
+     - moderate
+     - Run cycles are the decoder's cycles in the run state, with the value
+       for the ``T0`` run given, and every status run is checked exactly.
+     - ``test=status`` (every status run checked against the bench's count
+       of the run state, stalled runs among them); passed in the simulator
+   * - C4
+     - A new ``clk_core`` flop on chain 8, which holds only ``clk_fabric``
+       flops, makes a scan hop between the clocks.
+     - moderate
+     - New flops join chains 0 to 7 in pairs, each behind the nearest flop
+       of those chains, and chain 8 is left as it is.
+     - Scan shift of every chain and flat timing in ``shift`` on the patched
+       layout; not yet run
+   * - C5
+     - The run number wraps after 65,536 runs and the counter saturates after
+       2^32 cycles, both far past the bench's time, so their mutants survive.
+     - moderate
+     - The wrap and the saturation are proved on the fill decoder alone.
+     - ``make decoder-counters`` in the patched tree (proof by induction);
+       passed, and failed on decoders whose run number or counter is cut
+       short
