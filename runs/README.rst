@@ -438,3 +438,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685 and 10,725
      - release-1.0
+   * - eco-1.1-trial
+     - 973db67
+     - zeb_column
+     - ECO routed, stopped at the fill check
+     - -324.35 ps (placement estimate)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - eco-1.1-trial
