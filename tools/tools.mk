@@ -58,3 +58,6 @@ pnr_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CON
 # Run one simulation
 # $(call sim_run,FILE_LIST,TOP,PLUSARGS) compiles and runs in four states; exit 1 on $error.
 sim_run = $(SIM_CMD) -f $(1) --top $(2) --seed 1 $(3)
+
+# Equivalence of drain mutants
+include $(TOOLS_DIR)/mutant_equiv.mk
