@@ -140,3 +140,55 @@ reaches inside the design (``bench/inside``), so the phase was not kept.
 The mutant stays a listed survivor. It is redundant logic that no test at
 the ports can reach: it keeps the unused receive buffer of the bottom tile
 from counting beats, which only the RTL's assertion observes.
+
+Proof of the survivor
+---------------------
+
+Because no bench can tell the two tiles apart, the survivor is answered with a
+proof instead. ``make equiv-drain-mutant MUTANT=12`` copies the drain stage
+with the mutation into the build folder and proves the copy equal to the
+original drain stage for each value of ``tile_index`` that the column ties.
+Tiles 0 to 6 go through the equivalence check, which proves the synthesized
+mutated copy against the original RTL from a one-cycle reset. For the bottom
+tile the check gave no answer (exit 2 after its 300 s budget, and also with
+the register relation written out as hints), so SymbiYosys proves it instead
+by k-induction on a miter of the two RTL copies (``zeb_drain_mutant_miter``).
+That miter starts both copies from unrelated power-up states, resets them on
+the first edge and then compares every output in every cycle, the beat
+register while ``out_valid`` is high. The induction rests on invariants that
+the prover checks as well: ``other_half`` stays 0 in the bottom tile, and in
+the other tiles the receive entries still to be read are equal in both
+copies.
+
+==========  ===================================  ======  ======
+tile_index  prover                               result  time
+==========  ===================================  ======  ======
+0 to 6      equivalence check, netlist vs RTL    equal   1 s each
+7           SymbiYosys, RTL vs RTL               equal   1 s
+==========  ===================================  ======  ======
+
+The whole target takes 10 s. ``make test-equiv-drain-mutant`` runs it on two
+mutants that the bench catches and expects a difference from both::
+
+  mutant equivalence test: tile_index 0, equivalence check exit 1, not equivalent, 2 s
+  mutant equivalence test: mutant 1 FAIL, logs in .../mutant_equiv/mutant_1, 15 s
+  mutant equivalence test: tile_index 7, open prover exit 2, not equivalent, 1 s
+  mutant equivalence test: mutant 13 FAIL, logs in .../mutant_equiv/mutant_13, 19 s
+
+Mutant 1 (``receive_valid`` stuck at 0) differs at tiles 0 to 6 and is equal
+at the bottom tile, where the original never fills the receive buffer either.
+
+The proof is made at the drain stage's ports, and the tile follows from it.
+Inside the tile the drain stage takes ``tile_index`` through the ``index``
+register, which holds the tied value from the first edge on, and its reset
+through ``reset_n``, one edge after ``rst_core_n``. A tile reset of two cycles
+or more therefore resets the drain stage with its index already in place. The
+column's reset sequence gives the tiles such a reset, because the pin reset
+lasts at least 16 cycles and only the port handshake of a few cycles is taken
+off it. The rest of the tile is the same
+RTL and meets the drain stage only at these ports. Note that after a reset
+``drain_out_data`` shows whatever the beat register last held until the next
+beat, in the original as in the mutant, and no receiver reads it while
+``drain_out_valid`` is low. A direct check at the tile's own ports with the
+index tied gave no answer (exit 2 after 24 minutes for ``tile_index`` 5, with
+the register relation as hints).
