@@ -181,13 +181,16 @@ bits        field
 
 Run cycles
   The number of ``clk_core`` cycles that the packet decoder spends in the
-  run state, that is, the number of rising ``clk_core`` edges at which
-  ``u_fill_decoder.running`` is 1 during the run. The decoder sets
-  ``running`` on the edge after it takes the run header and clears it on the
-  edge after the done chain reports the run's last pass finished in every
-  tile, as in release 1.0. In a run with ``status`` set, that edge sets
-  ``u_fill_decoder.status_pending``, which holds later packets until the
-  edge that writes the status beat into the result FIFO. The count includes
+  run state before the wait for the status beat, that is, the number of
+  rising ``clk_core`` edges at which ``u_fill_decoder.running`` is 1 and
+  ``u_fill_decoder.status_pending`` is 0 during the run. The decoder sets
+  ``running`` on the edge after it takes the run header. In a run with
+  ``status`` 0 it clears ``running`` on the edge after the done chain reports
+  the run's last pass finished in every tile, as in release 1.0. In a run
+  with ``status`` set, that edge sets ``status_pending`` instead, and
+  ``running`` and ``status_pending`` both clear on the edge that writes the
+  status beat into the result FIFO, so the wait holds later packets as the
+  run itself does. The count includes
   stalls from bank conflicts and from a full result path, and the done
   chain's latency, which depends on the tile that finishes last. For the
   ``T0`` run (one drained pass, one group on each side, on the idle design)
@@ -436,7 +439,10 @@ Changes from release 1.0
 
 Release 1.1 adds the run status beat and nothing else. The SoC's driver gets
 an end-of-run event, the run's compute time and a sign of a malformed packet
-on the result stream, which it already reads.
+on the result stream, which it already reads. It is the one change to the RTL
+since the RTL freeze of release 1.0, and it is made as a functional ECO on
+the routed release 1.0 column, so the tile and every release 1.0 cell of the
+column stay as they were.
 
 ====================================== ======================================================================
 item                                   change
