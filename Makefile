@@ -80,10 +80,10 @@ bench:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TILE_FILES = $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
   $(filter $(TILE_VIEWS)/%,$(HANDOFF_SDC_FILES))
-HANDOFF_COLUMN_FILES = $(COLUMN_VIEW_FILES) $(COLUMN_RESULTS)/6_final.gds $(COLUMN_RESULTS)/6_final.v \
-  $(COLUMN_RESULTS)/6_final.spef $(filter $(COLUMN_VIEWS)/%,$(HANDOFF_SDC_FILES))
+HANDOFF_COLUMN_FILES = $(COLUMN_VIEW_FILES) $(COLUMN_FINAL_RESULTS)/6_final.gds $(COLUMN_FINAL_RESULTS)/6_final.v \
+  $(COLUMN_FINAL_RESULTS)/6_final.spef $(filter $(COLUMN_VIEWS)/%,$(HANDOFF_SDC_FILES))
 
-handoff: tile-views column-final column-views handoff-sdc
+handoff: tile-views eco column-views handoff-sdc
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/zeb_tile $(HANDOFF)/zeb_column
 	@for file in $(HANDOFF_TILE_FILES); do \
@@ -113,7 +113,7 @@ SIGNOFF_THREADS ?= 8
 
 signoff: signoff-tile signoff-column own-checks
 
-own-checks: tile-def column-final column-def cell-models
+own-checks: tile-def column-final column-def eco cell-models
 	$(MAKE) --no-print-directory scan-sim-tile scan-sim-column reset-xcheck flat-timing clock-skew check-targets
 
 SIGNOFF_FLAGS ?=
@@ -121,7 +121,7 @@ SIGNOFF_FLAGS ?=
 signoff-tile: tile
 	signoff run signoff/zeb_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zeb_tile
 
-signoff-column: column signoff-tile
+signoff-column: column eco signoff-tile
 	signoff run signoff/zeb_column.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zeb_column
 
 # Release from a clean checkout
@@ -135,7 +135,7 @@ release:
 	  if [ -s $$list ]; then echo "release: $$list is not empty"; exit 1; fi; done
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target SIGNOFF_FLAGS=--release \
-	  signoff-tile column-views check-handoff-sdc || failed="$$failed tile-or-handoff-sdc"; \
+	  signoff-tile eco column-views check-handoff-sdc || failed="$$failed tile-or-handoff-sdc"; \
 	signoff run signoff/zeb_column.toml -j $(RELEASE_COLUMN_THREADS) --release --out $(BUILD)/signoff/zeb_column \
 	  || failed="$$failed column"; \
 	$(MAKE) --no-print-directory -k own-checks handoff handoff-list || failed="$$failed own-checks-or-handoff"; \
@@ -167,7 +167,7 @@ CI_BENCH_THREADS := 6
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench ci-flow
 
-ci-bench:
+ci-bench: eco-design
 	python3 scripts/write_designs.py --check
 	signoff run signoff/zeb_column.toml -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_bench
@@ -187,8 +187,8 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Picture of the routed column for the README
-picture: column-final
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(COLUMN_RESULTS)/6_final.def \
+picture: eco
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(COLUMN_FINAL_RESULTS)/6_final.def \
 	  PICTURE_LEFS="$(TILE_VIEWS)/zeb_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  PICTURE_WIDTH=120 PICTURE_PNG=runs/zeb_column.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl

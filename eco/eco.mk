@@ -6,14 +6,39 @@ ECO_ROOT := $(abspath $(ECO_DIR)/..)
 ECO_BUILD ?= $(ECO_ROOT)/build/zeb_column_eco
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/zeb_column/base
+ECO_REPORTS = $(ECO_BUILD)/reports/asap7/zeb_column/base
+ECO_NETLIST = $(ECO_BUILD)/synth/zeb_column.v
+ECO_DESIGN = $(ECO_BUILD)/zeb_column.json
+ECO_PLAN_DIR = $(ECO_BUILD)/plan
+ECO_THREADS ?= $(PNR_THREADS)
 
-.PHONY: eco-source
+# Start layout: the routed release 1.0 column
+ECO_START_RESULTS = $(COLUMN_RESULTS)
+ECO_START_REPORTS = $(COLUMN_BUILD)/reports/asap7/zeb_column/base
+
+# Cell functions and views for the netlist comparison
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+  $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_[0-9]*.lib*)))
+ECO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_*.lef) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_*.lef) \
+  $(COLUMN_ROOT)/build/zeb_tile/views/zeb_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+eco_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(ECO_RESULTS),$(1),COLUMN_BUILD=$(ECO_BUILD) \
+  SYNTH_NETLIST_FILES=$(ECO_NETLIST) SDC_FILE=$(abspath $(COLUMN_SDC)) NUM_CORES=$(ECO_THREADS) $(PNR_COLUMN_HOOKS))
+
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-design eco
+
+eco: eco-layout eco-design
 
 # Release 1.1 sources: a copy of the frozen tree with the patches applied
 # The checkout's rtl/ and tb/ stay at release 1.0, so that make rebuilds the start layout.
 eco-source: $(ECO_SOURCE)/.patched
 
-$(ECO_SOURCE)/.patched: $(ECO_PATCHES)
+$(ECO_SOURCE)/.patched: $(call content,$(ECO_PATCHES) $(COLUMN_RTL) $(BENCH_FILES) $(ECO_ROOT)/Makefile \
+    $(ECO_ROOT)/designs/zeb_column.json)
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	@cd $(ECO_ROOT) && git ls-files -z | tar --null -T - -cf - | tar xf - -C $(ECO_SOURCE)
@@ -22,3 +47,68 @@ $(ECO_SOURCE)/.patched: $(ECO_PATCHES)
 	  patch -d $(ECO_SOURCE) -p1 --forward --batch < $$patch || exit 1; done
 	@touch $@
 	@echo "eco: release 1.1 sources in $(ECO_SOURCE)"
+
+# Design description of release 1.1 for sign-off, its files in the patched copy
+eco-design: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_SOURCE)/.patched
+	@prefix=$$(realpath -s --relative-to=$(ECO_ROOT) $(ECO_SOURCE))/; \
+	filter='.files |= map($$prefix + .) | .bench.files |= map($$prefix + .) | .spec = $$prefix + .spec'; \
+	filter="$$filter | .model = \$$prefix + .model"; \
+	jq --arg prefix "$$prefix" "$$filter" $(ECO_SOURCE)/designs/zeb_column.json > $@.new
+	@mv $@.new $@
+	@echo "eco: $@ names the sources of release 1.1"
+
+# Synthesis of release 1.1 with the column's settings
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SOURCE)/.patched $(COLUMN_TILE_LIB) $(call content,$(COLUMN_SDC) $(TOOLS_DIR)/synth.tcl)
+	@mkdir -p $(@D)
+	@echo "synthesis: release 1.1 zeb_column into $(@D)"
+	@cd $(ECO_SOURCE) && $(SYNTH_CMD) -top zeb_column -filelist rtl/zeb_column.f -sdc $(abspath $(COLUMN_SDC)) \
+	  -out $(@D) -threads $(SYNTH_THREADS) -lib $(COLUMN_TILE_LIB) -lib $(COLUMN_SRAM_LIB) \
+	  -blackbox zeb_tile > $(@D)/synth.log 2>&1 \
+	  || { tail -n 40 $(@D)/synth.log; echo "synthesis: release 1.1 failed, see $(@D)/synth.log"; exit 1; }
+	@cat $(@D)/summary.rpt
+
+# Patch plan: the new netlist against the routed start, register by register
+eco-plan: $(ECO_PLAN_DIR)/eco.plan
+
+$(ECO_PLAN_DIR)/start.dump: $(ECO_START_RESULTS)/6_final.odb $(call content,$(ECO_DIR)/dump_netlist.tcl)
+	@mkdir -p $(@D)
+	DUMP_INPUT=$< DUMP_OUTPUT=$@ $(PNR_CMD) $(ECO_DIR)/dump_netlist.tcl > $(@D)/start_dump.log 2>&1 \
+	  || { tail -n 20 $(@D)/start_dump.log; exit 1; }
+
+$(ECO_PLAN_DIR)/new.dump: $(ECO_NETLIST) $(COLUMN_TILE_VIEWS) $(call content,$(ECO_DIR)/dump_netlist.tcl)
+	@mkdir -p $(@D)
+	DUMP_INPUT=$< DUMP_LEFS="$(ECO_LEFS)" DUMP_TOP=zeb_column DUMP_OUTPUT=$@ $(PNR_CMD) $(ECO_DIR)/dump_netlist.tcl \
+	  > $(@D)/new_dump.log 2>&1 || { tail -n 20 $(@D)/new_dump.log; exit 1; }
+
+$(ECO_PLAN_DIR)/eco.plan: $(ECO_PLAN_DIR)/start.dump $(ECO_PLAN_DIR)/new.dump $(call content,$(ECO_DIR)/netlist_diff.py)
+	python3 $(ECO_DIR)/netlist_diff.py $(ECO_PLAN_DIR)/start.dump $(ECO_PLAN_DIR)/new.dump \
+	  --liberty $(ECO_LIBERTY) --plan $@.new --report $(ECO_PLAN_DIR)/eco_plan.rpt
+	@mv $@.new $@
+	@head -n 5 $(ECO_PLAN_DIR)/eco_plan.rpt
+
+# Patch the routed start, then fill, report and stream out
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_BUILD)/sram/fakeram_256x128.lib: $(COLUMN_SRAM_LAYOUT_LIB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PLAN_DIR)/eco.plan $(ECO_START_RESULTS)/6_final.odb $(ECO_BUILD)/sram/fakeram_256x128.lib \
+    $(COLUMN_TILE_VIEWS) $(call content,$(ECO_DIR)/eco_apply.tcl $(COLUMN_CONFIG) $(COLUMN_SCRIPTS)/geometry.tcl \
+    $(COLUMN_SCRIPTS)/fastroute.tcl $(COLUMN_SDC))
+	@mkdir -p $(ECO_RESULTS)
+	cp $(ECO_NETLIST) $(ECO_RESULTS)/1_2_yosys.v
+	cp $(COLUMN_SDC) $(ECO_RESULTS)/1_2_yosys.sdc
+	ECO_START_DB=$(ECO_START_RESULTS)/6_final.odb ECO_START_SDC=$(ECO_START_RESULTS)/6_final.sdc \
+	  ECO_PLAN=$(ECO_PLAN_DIR)/eco.plan ECO_START_CHAINS=$(ECO_START_REPORTS)/scan_chains.rpt \
+	  ECO_GEOMETRY=$(COLUMN_SCRIPTS)/geometry.tcl \
+	  $(call eco_flow,run RUN_SCRIPT=$(ECO_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(call content,$(COLUMN_SCRIPTS)/final_rc.tcl)
+	$(call eco_flow,do-6_report)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call eco_flow,do-gds)

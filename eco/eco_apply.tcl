@@ -17,6 +17,43 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1001 "ECO: [dict size $start_cells] cells in the start layout."
 
+# Count the free sites where the patch can go
+# The north strip spans the core above u_tile0, and the feeder band lies between the tiles
+# and the index SRAMs. Fill cells mark the free sites.
+source $::env(ECO_GEOMETRY)
+set die_box [$block getDieArea]
+column::fit_width [ord::dbu_to_microns [$die_box xMax]]
+set site_dbu [ord::microns_to_dbu $column::site_width]
+set areas [dict create \
+  north_strip [list 0 $column::tile_top [ord::dbu_to_microns [$die_box xMax]] $column::core_top] \
+  feeder_band [list $column::band_x 0 $column::index_x $column::tile_top]]
+
+proc area_of {x y} {
+  dict for {name box} $::areas {
+    lassign $box x0 y0 x1 y1
+    if {$x >= [ord::microns_to_dbu $x0] && $x < [ord::microns_to_dbu $x1] \
+      && $y >= [ord::microns_to_dbu $y0] && $y < [ord::microns_to_dbu $y1]} {
+      return $name
+    }
+  }
+  return elsewhere
+}
+
+set free_sites [dict create north_strip 0 feeder_band 0 elsewhere 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set box [$inst getBBox]
+    dict incr free_sites [area_of [$box xMin] [$box yMin]] [expr {([$box xMax] - [$box xMin]) / $site_dbu}]
+  }
+}
+set channel [open [file join $report_dir free_sites.rpt] w]
+puts $channel "# area free_sites free_um2, from the fill cells of the start layout"
+dict for {name count} $free_sites {
+  puts $channel [format "%s %d %.1f" $name $count [expr {$count * $column::site_width * $column::row_height}]]
+  utl::info FLW 1017 "ECO: $count free sites in the $name."
+}
+close $channel
+
 # Take out the fill and open the routing for changes
 # The fill is noted first, so that it can go back wherever no new cell stands.
 set fillers {}
@@ -77,7 +114,6 @@ proc scan_master {master_name} {
   return $master_name
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
 set added {}
 set new_flops {}
 set clock_pins {}
@@ -99,7 +135,6 @@ foreach line $lines {
       lappend added $inst
       if {[string match SDF* $master_name]} {
         lappend new_flops $inst
-        [$inst findITerm SE] connect $scan_enable
       }
     }
     connect {
@@ -300,6 +335,39 @@ detailed_placement
 lock_start 0
 check_placement -verbose
 
+# Take the scan enable from the nearest start flop
+# The port net alone reaches the scan enable buffers, so a new flop there would break its slew.
+set enable_taps {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL"} {
+    set box [$inst getBBox]
+    lappend enable_taps [list $net [$box xMin] [$box yMin]]
+  }
+}
+foreach inst $new_flops {
+  set box [$inst getBBox]
+  set best ""
+  set best_distance 0
+  foreach tap $enable_taps {
+    lassign $tap net x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1019 "ECO: no scan enable net near [$inst getName]."
+  }
+  [$inst findITerm SE] connect $best
+  touch $best
+}
+utl::info FLW 1020 "ECO: [llength $new_flops] new flops on the scan enable nets of their neighbours."
+
 # Hang each new flop on the nearest leaf of its clock tree
 # A leaf is a net from a clock buffer to flop clock pins of the same clock.
 set leaves {}
@@ -486,6 +554,31 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+
+# Repair setup and hold on the patched logic
+# The last gasp of setup repair would touch the clock tree, and hold repair takes only ends that
+# miss, which the start leaves none of. A start cell that a repair resizes all the same gets its
+# master back.
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    dict set start_masters [$inst getName] [$inst getMaster]
+  }
+}
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning -copy_registers off
+repair_timing -hold -hold_margin 5 -hold_missed_only -copy_registers off
+set restored_masters 0
+dict for {name master} $start_masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1021 "ECO: the repair removed start cell $name."
+  }
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+    incr restored_masters
+  }
+}
+utl::info FLW 1022 "ECO: $restored_masters start cells given their masters back after the repair."
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
@@ -562,7 +655,7 @@ foreach filler $fillers {
   }
 }
 utl::info FLW 1016 "ECO: $restored of [llength $fillers] fill cells back in place."
-filler_placement $::env(FILL_CELLS)
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 check_placement -verbose
 
 # Write the patched layout and what changed
@@ -578,12 +671,26 @@ dict for {name status} $start_cells {
     lappend gone $name
   }
 }
+set placed_in [dict create north_strip 0 feeder_band 0 elsewhere 0]
+foreach entry $added_now {
+  set inst [$block findInst [lindex $entry 0]]
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    set box [$inst getBBox]
+    dict incr placed_in [area_of [$box xMin] [$box yMin]]
+  }
+}
 set channel [open [file join $report_dir eco_cells.rpt] w]
+puts $channel "# logic cells added by area: $placed_in"
 puts $channel "# added cells, fill included: [llength $added_now]"
 puts $channel [join $added_now "\n"]
 puts $channel "# removed cells: [llength $gone]"
 puts $channel [join $gone "\n"]
+puts $channel "# nets routed again: $rerouted"
+puts $channel [join [lsort [dict keys $touched]] "\n"]
 close $channel
+dict for {name count} $placed_in {
+  utl::info FLW 1018 "ECO: $count new logic cells in the $name."
+}
 utl::info FLW 1015 "ECO: [llength $added_now] cells added with fill, [llength $gone] start cells removed,\
   $rerouted nets routed again."
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

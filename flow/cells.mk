@@ -16,6 +16,6 @@ cell-count:
 	@mkdir -p $(CELL_COUNT_DIR)
 	COUNT_LAYOUT=$(TILE_RESULTS)/6_final.odb COUNT_OUTPUT=$(CELL_COUNT_DIR)/zeb_tile.counts \
 	  COUNT_ESTIMATES="$(CELL_ESTIMATES)" $(PNR_CMD) $(CELLS_ROOT)/scripts/count_cells.tcl
-	COUNT_LAYOUT=$(COLUMN_RESULTS)/6_final.odb COUNT_TILE=$(CELL_COUNT_DIR)/zeb_tile.counts \
-	  COUNT_NETLIST=$(COLUMN_NETLIST) COUNT_ESTIMATES="$(CELL_ESTIMATES)" \
+	COUNT_LAYOUT=$(COLUMN_FINAL_RESULTS)/6_final.odb COUNT_TILE=$(CELL_COUNT_DIR)/zeb_tile.counts \
+	  COUNT_NETLIST=$(COLUMN_FINAL_BUILD)/synth/zeb_column.v COUNT_ESTIMATES="$(CELL_ESTIMATES)" \
 	  $(PNR_CMD) $(CELLS_ROOT)/scripts/count_cells.tcl

@@ -19,6 +19,15 @@ COLUMN_TILE_VIEWS = $(addprefix $(COLUMN_ROOT)/build/zeb_tile/views/zeb_tile,.le
 
 column_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_RESULTS),$(1),COLUMN_BUILD=$(COLUMN_BUILD) SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) SDC_FILE=$(abspath $(COLUMN_SDC)) $(PNR_COLUMN_HOOKS))
 
+# Column layout that is signed off and handed off
+# Release 1.1 is the functional ECO on the routed release 1.0 column (eco/eco.mk builds it).
+# COLUMN_FINAL_BUILD=$(COLUMN_BUILD) takes release 1.0's layout instead, with its own sources.
+COLUMN_FINAL_BUILD ?= $(COLUMN_ROOT)/build/zeb_column_eco
+COLUMN_FINAL_RESULTS = $(COLUMN_FINAL_BUILD)/results/asap7/zeb_column/base
+COLUMN_FINAL_SOURCE = $(if $(filter $(COLUMN_BUILD),$(COLUMN_FINAL_BUILD)),$(COLUMN_ROOT),$(COLUMN_FINAL_BUILD)/source)
+final_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_FINAL_RESULTS),$(1),COLUMN_BUILD=$(COLUMN_FINAL_BUILD) \
+  SYNTH_NETLIST_FILES=$(COLUMN_FINAL_BUILD)/synth/zeb_column.v SDC_FILE=$(abspath $(COLUMN_SDC)) $(PNR_COLUMN_HOOKS))
+
 .PHONY: column-synth column-floorplan column-place column-def column-cts column-grt column-route column-final column-views \
   column-clean
 
@@ -113,23 +122,23 @@ $(COLUMN_RESULTS)/6_final.gds: $(COLUMN_RESULTS)/5_route.odb $(call content,$(CO
 	$(call column_flow,do-gds)
 
 # Hand-off views: abstract, and timing at the slow and fast corners in functional mode
-COLUMN_VIEWS ?= $(COLUMN_BUILD)/views
+COLUMN_VIEWS ?= $(COLUMN_FINAL_BUILD)/views
 COLUMN_VIEW_FILES = $(addprefix $(COLUMN_VIEWS)/zeb_column,.lef _ss.lib _ff.lib)
 
 column-views: $(COLUMN_VIEW_FILES)
 
-$(COLUMN_VIEWS)/zeb_column.lef: $(COLUMN_RESULTS)/6_final.gds $(call content,$(COLUMN_COMMON)/write_abstract.tcl)
-	VIEW_OUTPUT=$@ $(call column_flow,run RUN_SCRIPT=$(COLUMN_COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=7_abstract)
+$(COLUMN_VIEWS)/zeb_column.lef: $(COLUMN_FINAL_RESULTS)/6_final.gds $(call content,$(COLUMN_COMMON)/write_abstract.tcl)
+	VIEW_OUTPUT=$@ $(call final_flow,run RUN_SCRIPT=$(COLUMN_COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=7_abstract)
 
 # Each corner is written in a run of its own.
 column_view = SIGNOFF_MODE=func SDC_VIEWS=1 VIEW_CORNER=$(1) VIEW_LIBRARY=zeb_column_$(2) VIEW_SDC=$(abspath $(COLUMN_SDC)) \
-  VIEW_OUTPUT=$(3) $(call column_flow,run RUN_SCRIPT=$(COLUMN_COMMON)/write_timing_view.tcl RUN_LOG_NAME_STEM=7_view_$(2))
+  VIEW_OUTPUT=$(3) $(call final_flow,run RUN_SCRIPT=$(COLUMN_COMMON)/write_timing_view.tcl RUN_LOG_NAME_STEM=7_view_$(2))
 
-$(COLUMN_VIEWS)/zeb_column_ss.lib: $(COLUMN_RESULTS)/6_final.gds \
+$(COLUMN_VIEWS)/zeb_column_ss.lib: $(COLUMN_FINAL_RESULTS)/6_final.gds \
     $(call content,$(COLUMN_SDC) $(COLUMN_COMMON)/write_timing_view.tcl)
 	$(call column_view,slow,ss,$@)
 
-$(COLUMN_VIEWS)/zeb_column_ff.lib: $(COLUMN_RESULTS)/6_final.gds \
+$(COLUMN_VIEWS)/zeb_column_ff.lib: $(COLUMN_FINAL_RESULTS)/6_final.gds \
     $(call content,$(COLUMN_SDC) $(COLUMN_COMMON)/write_timing_view.tcl)
 	$(call column_view,fast,ff,$@)
 

@@ -22,10 +22,10 @@ handoff_sdc_run = run RUN_SCRIPT=$(HANDOFF_SDC_WRITER) RUN_LOG_NAME_STEM=7_hando
 $(TILE_VIEWS)/zeb_tile_%.sdc: $(TILE_RESULTS)/6_final.gds $(call content,$(TILE_SDC) $(HANDOFF_SDC_WRITER))
 	$(call handoff_sdc_vars,$*,$(TILE_SDC),$@) $(call tile_flow,$(call handoff_sdc_run,$*))
 
-$(COLUMN_VIEWS)/zeb_column_%.sdc: $(COLUMN_RESULTS)/6_final.gds $(COLUMN_TILE_VIEWS) \
+$(COLUMN_VIEWS)/zeb_column_%.sdc: $(COLUMN_FINAL_RESULTS)/6_final.gds $(COLUMN_TILE_VIEWS) \
     $(call content,$(COLUMN_SDC) $(HANDOFF_SDC_WRITER))
 	$(call handoff_sdc_vars,$*,$(COLUMN_SDC),$@) \
-	  $(call column_flow,$(call handoff_sdc_run,$*) TILE_VIEWS=$(HANDOFF_TILE_TIMING_VIEWS))
+	  $(call final_flow,$(call handoff_sdc_run,$*) TILE_VIEWS=$(HANDOFF_TILE_TIMING_VIEWS))
 
 # Comparison with the source constraints
 # Each level, mode and corner is timed in sessions of its own, as sign-off times each corner:
@@ -46,7 +46,7 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	for level in $(HANDOFF_CHECK_LEVELS); do \
 	  case $$level in \
 	    zeb_tile) config=$(TILE_CONFIG) results=$(TILE_RESULTS) views=$(TILE_VIEWS) source=$(abspath $(TILE_SDC)) ;; \
-	    zeb_column) config=$(COLUMN_CONFIG) results=$(COLUMN_RESULTS) views=$(COLUMN_VIEWS) source=$(abspath $(COLUMN_SDC)) ;; \
+	    zeb_column) config=$(COLUMN_CONFIG) results=$(COLUMN_FINAL_RESULTS) views=$(COLUMN_VIEWS) source=$(abspath $(COLUMN_SDC)) ;; \
 	  esac; \
 	  flow_value() { $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$config \
 	    TILE_VIEWS=$(HANDOFF_TILE_TIMING_VIEWS) print-$$1 | sed -n "s/^$$1: //p"; }; \

@@ -9,7 +9,7 @@ include $(TOOLS_DIR)/sim.mk
 
 SIMS_BUILD ?= $(SIMS_ROOT)/build/sims
 SIMS_TILE_BUILD ?= $(or $(TILE_BUILD),$(SIMS_ROOT)/build/zeb_tile)
-SIMS_COLUMN_BUILD ?= $(or $(COLUMN_BUILD),$(SIMS_ROOT)/build/zeb_column)
+SIMS_COLUMN_BUILD ?= $(or $(COLUMN_FINAL_BUILD),$(SIMS_ROOT)/build/zeb_column_eco)
 SIMS_TILE_RESULTS = $(SIMS_TILE_BUILD)/results/asap7/zeb_tile/base
 SIMS_COLUMN_RESULTS = $(SIMS_COLUMN_BUILD)/results/asap7/zeb_column/base
 SIMS_CELL_MODELS ?= $(or $(CELL_MODELS),$(SIMS_ROOT)/build/cells/asap7_models.v)
@@ -33,12 +33,13 @@ scan-sim-column: $(SIMS_CELL_MODELS)
 	@$(call scan_shift,column)
 
 # Reset from an unknown state, on the RTL and on the synthesized netlists
-RESET_RTL_LIST ?= $(SIMS_ROOT)/rtl/zeb_column.f
+RESET_RTL_ROOT ?= $(or $(COLUMN_FINAL_SOURCE),$(SIMS_ROOT))
+RESET_RTL_LIST ?= $(RESET_RTL_ROOT)/rtl/zeb_column.f
 RESET_NETLISTS ?= $(SIMS_TILE_BUILD)/synth/zeb_tile.v $(SIMS_COLUMN_BUILD)/synth/zeb_column.v
 RESET_WORK ?= $(SIMS_BUILD)/reset_xcheck
 RESET_MODELS = $(SIMS_ROOT)/tb/models/asap7_icg.sv $(SIMS_ROOT)/tb/models/fakeram_256x128.sv
 reset_rtl = $(foreach file,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(RESET_RTL_LIST) | grep -v '^[+-]'), \
-  $(if $(filter /%,$(file)),$(file),$(SIMS_ROOT)/$(file)))
+  $(if $(filter /%,$(file)),$(file),$(RESET_RTL_ROOT)/$(file)))
 
 # Run the bench on one set of files
 # $(call reset_run,NAME,SIMULATION,FILES) passes on the bench's own verdict and exit.
