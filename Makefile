@@ -153,7 +153,7 @@ early-column: column-def
 
 # Floorplan, scan and cell targets of the placed and routed levels
 check-targets:
-	CHECK_FAULTS=0 scripts/test_checks.sh
+	COLUMN_FINAL_DEF=$(COLUMN_FINAL_RESULTS)/6_final.def CHECK_FAULTS=0 scripts/test_checks.sh
 
 # The same checks, each also on its faulty layouts
 test-checks:

@@ -31,7 +31,7 @@ eco_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(ECO_RESULTS),$(1),COLUMN_BUILD=$(E
 
 .PHONY: eco-source eco-synth eco-plan eco-layout eco-design eco
 
-eco: eco-layout eco-design
+eco: eco-layout eco-design eco-frozen-check
 
 # Release 1.1 sources: a copy of the frozen tree with the patches applied
 # The checkout's rtl/ and tb/ stay at release 1.0, so that make rebuilds the start layout.
@@ -112,3 +112,34 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(call content,$(COLUMN_
 	$(call eco_flow,do-6_report)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call eco_flow,do-gds)
+
+# Flow gate and equivalence of the patched column, as for a routed level
+# The equivalence check runs in the patched copy, whose file list names the release 1.1 RTL.
+.PHONY: eco-check-flow eco-equiv
+
+eco-check-flow: $(ECO_RESULTS)/6_final.gds
+	$(call check_flow,zeb_column,$(ECO_BUILD))
+
+eco-equiv: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) equiv-column BUILD=$(ECO_BUILD)/work EQUIV_DIR=$(ECO_BUILD)/equiv \
+	  EQUIV_COLUMN_NETLIST=$(ECO_RESULTS)/6_final.v COLUMN_TILE_LIB=$(COLUMN_TILE_LIB) \
+	  CONTENT_STAMPS=$(ECO_BUILD)/work/stamps
+
+# Start cells that the patch removes, for the frozen check of the sign-off
+# make eco-frozen writes the committed list from the patch stage's report, and each patch run
+# fails if the two differ.
+ECO_FROZEN_LIST = $(ECO_ROOT)/signoff/zeb_column.frozen.toml
+eco_frozen_write = { echo "\# Start cells that the release 1.1 patch removes: dead gates of the changed cones"; \
+  echo "\# Written by make eco-frozen from the patch stage's list of removed cells"; \
+  echo "[frozen]"; echo "except = ["; sed 's/.*/  "&",/' $(ECO_REPORTS)/removed_cells.txt; echo "]"; }
+
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO_RESULTS)/6_1_fill.odb
+	@$(eco_frozen_write) > $(ECO_FROZEN_LIST)
+	@echo "eco: $$(wc -l < $(ECO_REPORTS)/removed_cells.txt) removed cells in $(ECO_FROZEN_LIST)"
+
+eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb
+	@$(eco_frozen_write) | cmp -s - $(ECO_FROZEN_LIST) \
+	  || { echo "eco: the removed cells differ from $(ECO_FROZEN_LIST); run make eco-frozen"; exit 1; }
+	@echo "eco: removed cells as listed in $(ECO_FROZEN_LIST)"

@@ -59,7 +59,9 @@ close $channel
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set box [$inst getBBox]
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$box xMin] [$box yMin] [$box xMax]]
   }
 }
 remove_fillers
@@ -254,6 +256,32 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1009 "ECO: [llength $swept] cells swept."
+
+# Note the start cells that stay, with their masters
+# The repairs below name new buffers from a counter and may take the name of a swept cell, so
+# the names of removed cells are kept apart too.
+set start_masters [dict create]
+set start_removed [dict create]
+dict for {name status} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    dict set start_removed $name 1
+  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set start_masters $name [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
+proc rename_reused {} {
+  set renamed 0
+  dict for {name -} $::start_removed {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst rename "eco_reused_$name"
+      incr renamed
+    }
+  }
+  return $renamed
+}
 
 # Place each new cell at the middle of the cells it connects to
 # New cells that only meet other new cells take their places from those in later rounds.
@@ -554,21 +582,20 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+set reused [rename_reused]
 
 # Repair setup and hold on the patched logic
 # The last gasp of setup repair would touch the clock tree, and hold repair takes only ends that
 # miss, which the start leaves none of. A start cell that a repair resizes all the same gets its
 # master back.
-set start_masters [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    dict set start_masters [$inst getName] [$inst getMaster]
-  }
-}
-repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning -copy_registers off
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning -skip_cell_moves -copy_registers off
 repair_timing -hold -hold_margin 5 -hold_missed_only -copy_registers off
+incr reused [rename_reused]
+utl::info FLW 1024 "ECO: $reused new cells renamed that had taken the name of a removed start cell."
 set restored_masters 0
-dict for {name master} $start_masters {
+set restored_places 0
+dict for {name start} $start_masters {
+  lassign $start master x y orient
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 1021 "ECO: the repair removed start cell $name."
@@ -577,8 +604,14 @@ dict for {name master} $start_masters {
     $inst swapMaster $master
     incr restored_masters
   }
+  if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored_places
+  }
 }
-utl::info FLW 1022 "ECO: $restored_masters start cells given their masters back after the repair."
+utl::info FLW 1022 "ECO: $restored_masters start cells given their masters back and $restored_places their\
+  places back after the repair."
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
@@ -634,13 +667,13 @@ foreach inst [$block getInsts] {
 }
 set restored 0
 foreach filler $fillers {
-  lassign $filler name master_name x y orient
+  # Compare boxes, since a flipped cell's location is not its lower left corner
+  lassign $filler name master_name x y orient left bottom right
   set master [$db findMaster $master_name]
-  set right [expr {$x + [$master getWidth]}]
   set clear 1
-  if {[dict exists $rows $y]} {
-    foreach span [dict get $rows $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+  if {[dict exists $rows $bottom]} {
+    foreach span [dict get $rows $bottom] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
         set clear 0
         break
       }
@@ -691,6 +724,23 @@ close $channel
 dict for {name count} $placed_in {
   utl::info FLW 1018 "ECO: $count new logic cells in the $name."
 }
+
+# List the start cells that the patch removed, fill left out, for the sign-off's frozen check
+set fill_names [dict create]
+foreach filler $fillers {
+  dict set fill_names [lindex $filler 0] 1
+}
+set channel [open [file join $report_dir removed_cells.txt] w]
+set removed_logic 0
+foreach name [lsort $gone] {
+  if {![dict exists $fill_names $name]} {
+    puts $channel $name
+    incr removed_logic
+  }
+}
+close $channel
+utl::info FLW 1023 "ECO: $removed_logic start cells removed, fill left out."
+
 utl::info FLW 1015 "ECO: [llength $added_now] cells added with fill, [llength $gone] start cells removed,\
   $rerouted nets routed again."
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

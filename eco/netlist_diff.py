@@ -15,11 +15,18 @@ VT_SUFFIX = re.compile(r"_ASAP7_75t_[A-Z]+$")
 CLOCK_PINS = {"CLK"}
 
 # Random patterns, in segments of rising and falling bias
-# Plain random patterns seldom open a wide AND, so some segments hold mostly ones or zeros.
+# Plain random patterns seldom open a wide AND or close a wide OR, so some segments hold mostly
+# ones or zeros, down to one bit in 8,192. Without the sparse ones a header check over 200 bits
+# read as a constant, and its cone matched a wrong net of the layout.
 SEGMENT = 2048
-BIASES = [(0, 0), (0, 0), (1, 1), (2, 1), (3, 1), (1, 0), (2, 0), (3, 0)]
+BIASES = [(0, 0), (0, 0), (1, 1), (2, 1), (3, 1), (1, 0), (2, 0), (3, 0),
+          (6, 1), (9, 1), (12, 1), (6, 0), (9, 0), (12, 0)]
 WIDTH = SEGMENT * len(BIASES)
 MASK = (1 << WIDTH) - 1
+
+# A net whose patterns hold fewer ones or zeros than this is too close to a constant to match
+# another net by its patterns alone, and its cone is copied.
+RARE = 64
 
 
 def read_dump(path):
@@ -72,12 +79,17 @@ def read_functions(paths):
     return compiled
 
 
+def near_constant(value):
+    ones = bin(value).count("1")
+    return ones < RARE or WIDTH - ones < RARE
+
+
 def register_key(name):
     return SUFFIX.sub("", name)
 
 
-def pattern(key):
-    generator = random.Random(hashlib.sha256(key.encode()).digest())
+def pattern(key, salt):
+    generator = random.Random(hashlib.sha256((salt + key).encode()).digest())
     value = 0
     for index, (rounds, toward_one) in enumerate(BIASES):
         word = generator.getrandbits(SEGMENT)
@@ -89,7 +101,8 @@ def pattern(key):
 
 
 class Netlist:
-    def __init__(self, path, functions):
+    def __init__(self, path, functions, salt=""):
+        self.salt = salt
         self.ports, self.insts = read_dump(path)
         self.functions = functions
         self.driver = {}
@@ -136,7 +149,7 @@ class Netlist:
                 continue
             key = self.source_key(top)
             if key is not None:
-                self.value[top] = 0 if key == "open" else pattern(key)
+                self.value[top] = 0 if key == "open" else pattern(key, self.salt)
                 stack.pop()
                 continue
             _, name, pin = self.driver[top]
@@ -172,6 +185,14 @@ def main():
     functions = read_functions(args.liberty)
     layout = Netlist(args.layout, functions)
     new = Netlist(args.new, functions)
+
+    # A second, independent set of patterns confirms every match that the first one finds
+    layout_check = Netlist(args.layout, functions, salt="check:")
+    new_check = Netlist(args.new, functions, salt="check:")
+
+    def same(layout_net, new_net):
+        return (layout.net_value(layout_net) == new.net_value(new_net)
+                and layout_check.net_value(layout_net) == new_check.net_value(new_net))
     print(f"netlist_diff: {len(layout.insts)} cells in the layout, {len(new.insts)} in the new netlist")
 
     # Index the layout's nets by value
@@ -180,7 +201,7 @@ def main():
     layout_net_of = {}
     for net, source in layout.driver.items():
         value = layout.net_value(net)
-        if value in (0, MASK):
+        if near_constant(value):
             continue
         if source[0] == "inst" and layout.insts[source[1]][0].startswith(("BUF", "INV", "HB")):
             layout_net_of.setdefault(value, net)
@@ -202,14 +223,14 @@ def main():
         for pin, direction, net in pins:
             if direction == "OUTPUT" or pin in CLOCK_PINS:
                 continue
-            if layout.net_value(layout_pins.get(pin, "-")) != new.net_value(net):
+            if not same(layout_pins.get(pin, "-"), net):
                 rewires.append((layout_registers[key], pin, net))
                 roots.append(net)
     port_rewires = []
     for port, (direction, net) in new.ports.items():
         if direction == "INPUT" or port.startswith(args.skip_ports):
             continue
-        if layout.net_value(layout.ports[port][1]) != new.net_value(net):
+        if not same(layout.ports[port][1], net):
             port_rewires.append((port, net))
             roots.append(net)
     added_registers = [n for k, n in new_registers.items() if k not in layout_registers]
@@ -219,23 +240,31 @@ def main():
                 roots.append(net)
 
     # Copy the fan-in cones back to nets that the layout already has
+    # A net is taken from the layout only when every input of its driver is, so that a net
+    # whose cone holds new logic never matches an old one. Random patterns alone matched
+    # "header and malformed" to the layout's header, since the two differ only when every
+    # one of some 200 header bits is zero.
     added = list(added_registers)
     added_set = set(added)
     reference = {}
+    rejected = 0
     stack = [n for n in roots if n != "-"]
     while stack:
-        net = stack.pop()
+        net = stack[-1]
         if net in reference:
+            stack.pop()
             continue
         source = new.driver.get(net)
         if source is None:
             sys.exit(f"netlist_diff: net {net} of the new netlist has no driver")
         if source[0] == "port":
             reference[net] = f"port {source[1]}"
+            stack.pop()
             continue
         name = source[1]
         if name in added_set:
             reference[net] = f"new eco_{net}"
+            stack.pop()
             continue
         if new.sequential(name):
             key = register_key(name)
@@ -244,17 +273,26 @@ def main():
             if layout_net == "-":
                 sys.exit(f"netlist_diff: {layout_name}/{source[2]} drives nothing in the layout")
             reference[net] = f"net {layout_net}"
+            stack.pop()
             continue
+        inputs = [n for p, d, n in new.insts[name][1] if d != "OUTPUT" and n != "-"]
+        waiting = [n for n in inputs if n not in reference]
+        if waiting:
+            if len(stack) > 500000:
+                sys.exit("netlist_diff: combinational loop")
+            stack.extend(waiting)
+            continue
+        stack.pop()
+        old_inputs = all(not reference[n].startswith("new ") for n in inputs)
         value = new.net_value(net)
-        if value in layout_net_of:
-            reference[net] = f"net {layout_net_of[value]}"
-            continue
+        if old_inputs and not near_constant(value) and value in layout_net_of:
+            if same(layout_net_of[value], net):
+                reference[net] = f"net {layout_net_of[value]}"
+                continue
+            rejected += 1
         added.append(name)
         added_set.add(name)
         reference[net] = f"new eco_{net}"
-        for pin, direction, input_net in new.insts[name][1]:
-            if direction != "OUTPUT" and input_net != "-":
-                stack.append(input_net)
     # Give the other outputs of added multi-output cells their own nets
     for name in added:
         for pin, direction, net in new.insts[name][1]:
@@ -292,6 +330,7 @@ def main():
         f"register and macro pins rewired {len(rewires)}",
         f"output ports rewired {len(port_rewires)}",
         f"registers removed {len(removed)}",
+        f"matches rejected by the second patterns {rejected}",
     ]
     with open(args.report, "w") as channel:
         channel.write("\n".join(summary) + "\n")

@@ -7,7 +7,7 @@ PICTURE_CELL_LEFS = --lef $(PICTURE_KIT_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: pictures
 
-pictures: runs/zeb_column_floorplan.png runs/zeb_tile_layout.png
+pictures: runs/zeb_column_floorplan.png runs/zeb_tile_layout.png runs/zeb_column_eco.png
 
 # The routed DEFs are prerequisites only by date. Naming the stages that write them would let a
 # picture rebuild a layout.
@@ -18,3 +18,9 @@ runs/zeb_column_floorplan.png: $(COLUMN_RESULTS)/6_final.def scripts/draw_layout
 runs/zeb_tile_layout.png: $(TILE_RESULTS)/6_final.def scripts/draw_layout.py
 	$(PICTURE_PYTHON) scripts/draw_layout.py tile --def $(TILE_RESULTS)/6_final.def $(PICTURE_CELL_LEFS) \
 	  --height 600 --png $@
+
+# Release 1.1 column with the cells of its ECO marked
+runs/zeb_column_eco.png: $(COLUMN_FINAL_RESULTS)/6_final.def scripts/draw_layout.py
+	$(PICTURE_PYTHON) scripts/draw_layout.py column --def $(COLUMN_FINAL_RESULTS)/6_final.def $(PICTURE_CELL_LEFS) \
+	  --lef $(TILE_VIEWS)/zeb_tile.lef --lef $(PICTURE_KIT_LEF)/fakeram_256x128.lef --height 600 \
+	  --mark $(COLUMN_FINAL_BUILD)/reports/asap7/zeb_column/base/eco_cells.rpt --png $@

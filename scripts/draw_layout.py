@@ -211,6 +211,24 @@ def legend_entry(picture, layer, text, x, y, swatch):
     picture.text(swatch, text, x + size * 2.2, y)
 
 
+def read_marked(path):
+    names = set()
+    taking = False
+    with open(path) as report:
+        for line in report:
+            if line.startswith("# added cells"):
+                taking = True
+            elif line.startswith("#"):
+                taking = False
+            elif taking and line.strip():
+                name, master = line.split()[:2]
+                if is_logic_cell(master):
+                    names.add(name.replace("\\", ""))
+    if not names:
+        fail(f"no added cells in {path}")
+    return names
+
+
 def draw_column(arguments):
     started = time.time()
     layout = read_layout(arguments.def_path, arguments.lef)
@@ -224,17 +242,23 @@ def draw_column(arguments):
     tiles = picture.layer("tiles", 0xDCE6F5, 0x1F4E9A, pattern=0, width=2)
     srams = picture.layer("srams", 0xDDF0DD, 0x2E7D32, pattern=0, width=1)
     clock = picture.layer("clock", 0xE00000, pattern=0)
+    patch = picture.layer("patch", 0xC000C0, pattern=0)
     die_edge = picture.layer("die", 0x000000, pattern=1, width=1)
     ink = picture.layer("text", 0x202020, pattern=0, width=0)
     tile_ink = picture.layer("tile_text", 0x1F4E9A, pattern=0, width=0)
     sram_ink = picture.layer("sram_text", 0x2E7D32, pattern=0, width=0)
     clock_ink = picture.layer("clock_text", 0xE00000, pattern=0, width=0)
     band_ink = picture.layer("band_text", 0xB06000, pattern=0, width=0)
+    patch_ink = picture.layer("patch_text", 0xC000C0, pattern=0, width=0)
     keep_out_ink = picture.layer("keep_out_text", 0xC04000, pattern=0, width=0)
     picture.box(die_edge, die)
 
+    # Cells that an ECO added, from its report of added cells
+    marked = read_marked(arguments.mark) if arguments.mark else set()
+
     # Tiles, SRAMs and standard cells
-    tile_count = sram_count = band_cells = clock_cells = 0
+    tile_count = sram_count = band_cells = clock_cells = marked_cells = 0
+    patch_boxes = []
     for name, master, box in placed_instances(layout):
         if master == "zeb_tile":
             tile_count += 1
@@ -252,8 +276,18 @@ def draw_column(arguments):
             picture.box(cells, box)
             if FEEDER_BAND[0] <= box.center().x <= FEEDER_BAND[1]:
                 band_cells += 1
+            if name.replace("\\", "") in marked:
+                marked_cells += 1
+                patch_boxes.append(box.enlarged(0.6, 0.6))
     say(f"{tile_count} tiles, {sram_count} SRAMs, {band_cells} logic cells in the feeder band, "
         f"{clock_cells} clock trunk buffers")
+    if marked:
+        say(f"{marked_cells} of {len(marked)} ECO cells found")
+        if marked_cells == 0:
+            fail("none of the ECO's cells is in the layout")
+    # Draw the ECO's cells last, so that they stay on top
+    for box in patch_boxes:
+        picture.box(patch, box)
     if tile_count != 8 or sram_count != 16:
         fail("expected 8 tiles and 16 SRAMs")
     if band_cells == 0 or clock_cells == 0:
@@ -313,7 +347,7 @@ def draw_column(arguments):
         (cells, "standard cell", ink),
         (clock, "clock trunk", clock_ink),
         (keep_out, "keep-out", keep_out_ink),
-    ):
+    ) + (((patch, f"ECO cell ({marked_cells})", patch_ink),) if marked else ()):
         legend_entry(picture, layer, text, left, y, swatch)
         y -= gap * 2
     for line in ("nets clock_spine*,", "clock_trunk*,", "clock_row*, clock_sram*"):
@@ -475,6 +509,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--height", type=int, default=600)
+    parser.add_argument("--mark", help="report of an ECO's added cells, drawn in their own colour")
     arguments = parser.parse_args()
     if arguments.level == "column":
         draw_column(arguments)

@@ -1,15 +1,26 @@
-include = "signoff/zeb_column.limits.toml"
-design = "designs/zeb_column.json"
+include = ["signoff/zeb_column.limits.toml", "signoff/zeb_column.frozen.toml"]
+# Release 1.1: the run status beat as a functional ECO on the routed release 1.0 column
+# make eco writes the design description, whose sources are the patched copy of the tree.
+design = "build/zeb_column_eco/zeb_column.json"
 
-# Folders of the hardened tile's LEF and Liberty views and of the column's layout
+# Folders of the hardened tile's LEF and Liberty views, of the patched layout and of its start
 [vars]
 tile_views = "build/zeb_tile/views"
-column_results = "build/zeb_column/results/asap7/zeb_column/base"
+column_results = "build/zeb_column_eco/results/asap7/zeb_column/base"
+start_results = "build/zeb_column/results/asap7/zeb_column/base"
 
 [files]
-synth = "$column_results/1_2_yosys.v"
+synth = "build/zeb_column_eco/synth/zeb_column.v"
 def = "$column_results/6_final.def"
 gds = "$column_results/6_final.gds"
+
+# The release 1.0 column as routed, from which the patch may only add cells and wires
+# The patch removes the gates that drive nothing once the changed cones are rewired, listed in
+# the included file, and it removes and adds fill, which placement leaves out.
+[frozen]
+start = "$start_results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO on the routed release 1.0 column: new cells go into free sites with every start cell locked, and only the dead gates of the changed cones are removed"
 
 [[mode]]
 name = "func"
