@@ -46,6 +46,9 @@ PNR_COLUMN_CTS = $(TOOLS_DIR)/cts_settings.tcl
 PNR_COLUMN_HOOKS = TOOL_SETTINGS_TCL=$(PNR_COLUMN_SETTINGS) ROUTED_REPAIR_TCL=$(PNR_COLUMN_ROUTED_REPAIR) \
   TOOL_CTS_TCL=$(PNR_COLUMN_CTS)
 
+# Timing repair of the release 1.1 patch, which eco/eco_apply.tcl sources
+PNR_ECO_REPAIR = $(TOOLS_DIR)/eco_repair.tcl
+
 # Run targets of the stock flow with the place-and-route tool
 # $(call pnr_flow,CONFIG,RESULTS_DIR,TARGETS,VARIABLES) takes the netlist and SDC that
 # RESULTS_DIR already holds as 1_2_yosys.v and 1_2_yosys.sdc, so the flow never synthesizes.
