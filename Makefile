@@ -165,7 +165,7 @@ test-checks:
 CI_BENCH_THREADS := 6
 
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench ci-flow eco-bench
 
 ci-bench: eco-design
 	python3 scripts/write_designs.py --check
@@ -182,6 +182,7 @@ ci-gate-tile: tile-final tile-views tile-def
 
 ci-gate-column: column-final column-def
 	$(MAKE) --no-print-directory check-flow-column equiv-column
+	$(MAKE) --no-print-directory eco eco-check-flow eco-equiv
 
 clean:
 	rm -rf $(BUILD)/*

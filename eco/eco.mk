@@ -98,14 +98,14 @@ $(ECO_BUILD)/sram/fakeram_256x128.lib: $(COLUMN_SRAM_LAYOUT_LIB)
 	cp $< $@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PLAN_DIR)/eco.plan $(ECO_START_RESULTS)/6_final.odb $(ECO_BUILD)/sram/fakeram_256x128.lib \
-    $(COLUMN_TILE_VIEWS) $(call content,$(ECO_DIR)/eco_apply.tcl $(COLUMN_CONFIG) $(COLUMN_SCRIPTS)/geometry.tcl \
+    $(COLUMN_TILE_VIEWS) $(call content,$(ECO_DIR)/eco_apply.tcl $(PNR_ECO_REPAIR) $(COLUMN_CONFIG) $(COLUMN_SCRIPTS)/geometry.tcl \
     $(COLUMN_SCRIPTS)/fastroute.tcl $(COLUMN_SDC))
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_NETLIST) $(ECO_RESULTS)/1_2_yosys.v
 	cp $(COLUMN_SDC) $(ECO_RESULTS)/1_2_yosys.sdc
 	ECO_START_DB=$(ECO_START_RESULTS)/6_final.odb ECO_START_SDC=$(ECO_START_RESULTS)/6_final.sdc \
 	  ECO_PLAN=$(ECO_PLAN_DIR)/eco.plan ECO_START_CHAINS=$(ECO_START_REPORTS)/scan_chains.rpt \
-	  ECO_GEOMETRY=$(COLUMN_SCRIPTS)/geometry.tcl \
+	  ECO_GEOMETRY=$(COLUMN_SCRIPTS)/geometry.tcl ECO_REPAIR_TCL=$(PNR_ECO_REPAIR) \
 	  $(call eco_flow,run RUN_SCRIPT=$(ECO_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(call content,$(COLUMN_SCRIPTS)/final_rc.tcl)
@@ -143,3 +143,14 @@ eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb
 	@$(eco_frozen_write) | cmp -s - $(ECO_FROZEN_LIST) \
 	  || { echo "eco: the removed cells differ from $(ECO_FROZEN_LIST); run make eco-frozen"; exit 1; }
 	@echo "eco: removed cells as listed in $(ECO_FROZEN_LIST)"
+
+# Bench checks of release 1.1, run in the patched copy
+# Both simulators, the release 1.0 comparison, the exact run cycle check with the decoder probe and
+# the proof of the decoder's counters. The comparison takes release 1.0 from this checkout's history.
+ECO_BENCH_TARGETS ?= bench-verilator bench bench-compat bench-run-cycles decoder-counters
+
+.PHONY: eco-bench
+
+eco-bench: $(ECO_SOURCE)/.patched
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_BENCH_TARGETS) BUILD=$(ECO_BUILD)/work \
+	  CONTENT_STAMPS=$(ECO_BUILD)/work/stamps COMPAT_GIT=$(ECO_ROOT)

@@ -585,11 +585,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set reused [rename_reused]
 
 # Repair setup and hold on the patched logic
-# The last gasp of setup repair would touch the clock tree, and hold repair takes only ends that
-# miss, which the start leaves none of. A start cell that a repair resizes all the same gets its
-# master back.
-repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_gate_cloning -skip_cell_moves -copy_registers off
-repair_timing -hold -hold_margin 5 -hold_missed_only -copy_registers off
+# A start cell that a repair resizes or moves all the same gets its master and place back.
+source $::env(ECO_REPAIR_TCL)
 incr reused [rename_reused]
 utl::info FLW 1024 "ECO: $reused new cells renamed that had taken the name of a removed start cell."
 set restored_masters 0
