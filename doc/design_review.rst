@@ -217,8 +217,8 @@ corrected for each finding below. The tests named here are in the release
        beat is in the result FIFO. The error flag is sampled and cleared at
        that write.
      - ``test=status`` (back-to-back status runs with ``result_ready`` held
-       low and a malformed packet between them); passed in the simulator on
-       the patched tree
+       low and a malformed packet between them); passed in both simulators
+       and in the sign-off command's bench run (run eco-1.1)
    * - C2
      - Run A's pair is tagged first and second and its status beat toggles
        the tag, so run B's pair is tagged second and first. A fabric reset
@@ -228,7 +228,8 @@ corrected for each finding below. The tests named here are in the release
      - The status beat is written tagged first and leaves the collector's
        pair tag, slots, count and credits unchanged.
      - ``test=status_reset`` (fabric reset with a status beat and a pair in
-       the result FIFO); passed in the simulator on the patched tree
+       the result FIFO); passed in both simulators and in the sign-off
+       command's bench run (run eco-1.1)
    * - C3
      - The decoder learns of the last pass through the done chain 3 to 10
        cycles after it ends, so a count "until every tile has finished"
@@ -237,8 +238,13 @@ corrected for each finding below. The tests named here are in the release
      - moderate
      - Run cycles are the decoder's cycles in the run state, with the value
        for the ``T0`` run given, and every status run is checked exactly.
-     - ``test=status`` (every status run checked against the bench's count
-       of the run state, stalled runs among them); passed in the simulator
+     - ``make bench-run-cycles`` in the patched tree binds a probe into the
+       fill decoder and checks the run cycles of all 236 status beats of the
+       three status tests exactly, stalled runs among them; passed, and
+       failed on a decoder whose count starts at 2. The sign-off bench may
+       not reach inside the design, so it checks ``T0`` exactly (34 and 35)
+       and every other run between 1 and the cycles from its header to its
+       status beat; it failed on the same decoder.
    * - C4
      - A new ``clk_core`` flop on chain 8, which holds only ``clk_fabric``
        flops, makes a scan hop between the clocks.
@@ -246,7 +252,7 @@ corrected for each finding below. The tests named here are in the release
      - New flops join chains 0 to 7 in pairs, each behind the nearest flop
        of those chains, and chain 8 is left as it is.
      - Scan shift of every chain and flat timing in ``shift`` on the patched
-       layout; not yet run
+       layout (``make own-checks``, run eco-1.1)
    * - C5
      - The run number wraps after 65,536 runs and the counter saturates after
        2^32 cycles, both far past the bench's time, so their mutants survive.

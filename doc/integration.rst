@@ -162,15 +162,54 @@ no chain mixes clocks. Shift runs at 100 MHz with both clocks at 10 ns and
      - length (flops)
    * - 0 to 7
      - ``clk_core``
-     - 18,338 to 18,432 (2,145 or 2,146 in each tile)
+     - 18,340 to 18,444 (2,145 or 2,146 in each tile)
    * - 8
      - ``clk_fabric``
      - 2,252
 
-The lengths are those of the routed layouts of run own-checks-5 (commit
-44e1560, the layout signed off at commit 7570384), where the scan shift
-simulation passed a pattern through every chain. One load of the longest
-chain takes 18,432 shift cycles, 184 us at 100 MHz.
+The lengths are those of release 1.1 (run eco-1.1), where the scan shift
+simulation passed a pattern through every chain. The status beat's 98 new
+flops joined chains 0 to 7 in pairs, so each of those chains grew by 2 to 24
+flops against release 1.0 (18,338 to 18,432), and chain 8 is unchanged. One
+load of the longest chain takes 18,444 shift cycles, 184.4 us at 100 MHz.
+Update your test patterns to the new lengths and chain contents.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the run status beat: set bit 48 of a run header and the run
+ends with one extra beat on the result stream, carrying the run number, the
+number of drained passes, the run's cycles on ``clk_core`` and a packet
+error flag (*Zeballos-CGRA interface*, section Run status beat). A run with
+that bit at 0 behaves exactly as in release 1.0, with the same beats and
+cycle counts. A status run holds every later packet until its status beat
+is in the result FIFO, so your driver sees at most one status beat waiting.
+
+The change was made as a functional ECO on the routed column of release
+1.0. Ports, pins, outline, the tile, the SRAMs, the power grid and the clock
+roots did not change, and no release 1.0 cell moved. These hand-off files
+changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - column GDS, netlist, SPEF
+     - the patched column
+   * - column Liberty, SS and FF
+     - written again from the patched column; same pins, new arc values
+   * - column SDC, func and shift
+     - written again from the patched column and the same constraints
+   * - column LEF
+     - written again; the same pins, outline and blockages
+   * - tile views
+     - unchanged: the tile's files equal release 1.0's, its GDS apart from
+       the time stamp
+
+Compare the ``SHA256SUMS`` of the two hand-offs to see which bytes
+changed.
 
 Estimates
 ---------

@@ -1164,3 +1164,157 @@ The routed runs of both levels, the sign-off runs and the review runs were
 made on that RTL. From the freeze on, CI measures the testbench's line and
 branch coverage, and any change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit message.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the run status beat (*Zeballos-CGRA interface*, section
+Run status beat) as a functional ECO on the routed release 1.0 column. The tile,
+the SRAMs, the ports, the pins, the power grid and the clock roots stay as
+they are, and no release 1.0 cell moves. The RTL change is kept as a patch
+in ``eco/``, which make applies to a copy of the tree, so that the checkout
+still builds release 1.0's layout, which is the start of the ECO.
+
+Units and registers
+~~~~~~~~~~~~~~~~~~~
+
+The change lies in two units of the top level. Every new register is a
+``clk_core`` register with a synchronous reset, except the quarter counts,
+which are loaded before they are read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 38
+
+   * - unit
+     - register
+     - bits
+     - holds
+   * - ``u_fill_decoder``
+     - ``status_request``
+     - 1
+     - ``status`` of the current run
+   * - ``u_fill_decoder``
+     - ``status_pending``
+     - 1
+     - the run has ended in the tiles and waits for its status beat
+   * - ``u_fill_decoder``
+     - ``status_valid``
+     - 1
+     - the status beat is offered to the result collector
+   * - ``u_fill_decoder``
+     - ``runs_accepted``
+     - 16
+     - run number, counted at ``run_start``
+   * - ``u_fill_decoder``
+     - ``drained_quarters``, ``drained_passes``
+     - 12 + 5
+     - drained passes of the run, counted in two steps after ``run_start``
+   * - ``u_fill_decoder``
+     - ``run_counted``, ``run_added``
+     - 2
+     - steps of that count
+   * - ``u_fill_decoder``
+     - ``cycles_low``, ``cycles_high``, ``cycles_low_full``, ``cycles_high_full``
+     - 34
+     - run cycles, in two halves that carry through registered flags
+   * - ``u_fill_decoder``
+     - ``beats_outstanding``
+     - 7
+     - result beats of earlier runs not yet in the result FIFO
+   * - ``u_fill_decoder``
+     - ``unnamed_low``, ``unnamed_high``, ``checked_kind``, ``missing_feeder``,
+       ``header_checked``
+     - 18
+     - the header check, a cycle after the header: flags of the beat's 32-bit
+       slices with bits that its kind does not name
+   * - ``u_fill_decoder``
+     - ``packet_error``
+     - 1
+     - a malformed header was seen since the last status beat
+
+That makes 98 flip-flops. The run state register ``running`` stays set
+through the wait for the status beat, so the beat read of the decoder and
+every release 1.0 register of the decoder keep their logic. Only
+``running`` changes its next-state logic. The result collector gains no
+register. It writes the status beat into the result FIFO with the first
+beat tag, through a multiplexer on the FIFO's write word, whose select is
+the registered ``status_valid``. Each result FIFO entry therefore keeps its
+cells and gets a new input net, which is the change that reaches the most
+release 1.0 cells (1,032 entry pins of the write word).
+
+Every count or check that would put a wide adder, compare or OR behind the
+fill beat is taken from registered header fields or flags one or two cycles
+later: the run number at ``run_start``, the drained passes from
+``run_last_pass`` and ``run_drain_mask``, and the packet error from the
+slice flags. The outstanding-beat count adds a run's beats three
+cycles after its header, long before the first result beat of a run can
+reach the collector.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch stage counts the free sites of the start first, from its fill
+cells. In run eco-1.1 the north strip held 320,633 free sites
+(4,675 um2) and the feeder band 3,778,780 (55,095 um2), against 2,588 new
+logic cells. Each new cell is placed at the middle of the cells that it
+connects to and legalized with every start cell locked, which puts the
+decoder's cells in the north strip and the multiplexers of the result FIFO
+in the feeder band.
+
+Each new flip-flop is a scan flop. Its clock pin joins the nearest leaf net
+of the ``clk_core`` tree, and its scan enable the scan enable net of the
+nearest start flop. The new flops join chains 0 to 7 in pairs, each pair
+behind the nearest column flop of those chains, so each chain keeps its
+parity and its end inverter. Chain 8 holds only ``clk_fabric`` registers
+and stays as it is, so no chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - chain
+     - column flops, release 1.0
+     - column flops, release 1.1
+     - with the tiles, release 1.1
+   * - 0
+     - 1,178
+     - 1,180
+     - 18,340
+   * - 1
+     - 1,190
+     - 1,192
+     - 18,352
+   * - 2
+     - 1,202
+     - 1,208
+     - 18,368
+   * - 3
+     - 1,215
+     - 1,235
+     - 18,403
+   * - 4
+     - 1,226
+     - 1,250
+     - 18,418
+   * - 5
+     - 1,236
+     - 1,260
+     - 18,428
+   * - 6
+     - 1,242
+     - 1,250
+     - 18,418
+   * - 7
+     - 1,264
+     - 1,276
+     - 18,444
+   * - 8
+     - 2,252
+     - 2,252
+     - 2,252
+
+The lengths are those of run eco-1.1, whose scan shift simulation passed a
+pattern through each chain. The longest chain now takes 184.4 us to load at
+100 MHz.
+

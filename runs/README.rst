@@ -449,3 +449,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - -
      - eco-1.1-trial
+   * - eco-1.1
+     - 1f400a0
+     - zeb_column
+     - ECO routed, SIGNOFF PASS of the patched column with equiv and frozen (2,588 cells added, 1,511 removed, 0 moved)
+     - +22.5 (sign-off)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,805
+     - eco-1.1

@@ -4,19 +4,19 @@ zeb_column,bench_cycles,3077
 zeb_column,bench_dense_bound_pct,93.3
 zeb_column,bench_r3_cycles_per_pass,2.67
 zeb_column,bench_t0_cycles,48
-zeb_column,cell_area_um2,10577
+zeb_column,cell_area_um2,10804.8
 zeb_column,core_area_um2,236371
 zeb_column,die_area_um2,241611
-zeb_column,excepted_endpoints,2176
+zeb_column,excepted_endpoints,2252
 zeb_column,exceptions,10
-zeb_column,hold_slack_ns,0.009262
+zeb_column,hold_slack_ns,0.006694
 zeb_column,max_delays_ns,10.709
 zeb_column,period_ns,0.709
-zeb_column,power_mw,307.745
-zeb_column,setup_slack_ns,0.03068
-zeb_column,synth_cells,48350
-zeb_column,timed_endpoints,63238
-zeb_column,wire_length_um,2.58056e+06
+zeb_column,power_mw,308.528
+zeb_column,setup_slack_ns,0.022471
+zeb_column,synth_cells,48951
+zeb_column,timed_endpoints,63630
+zeb_column,wire_length_um,2.61517e+06
 zeb_tile,bench_bound_pct,73.6
 zeb_tile,bench_cycles,3077
 zeb_tile,bench_dense_bound_pct,93.3
