@@ -74,9 +74,9 @@ $(ECO_NETLIST): $(ECO_SOURCE)/.patched $(COLUMN_TILE_LIB) $(call content,$(COLUM
 # Patch plan: the new netlist against the routed start, register by register
 eco-plan: $(ECO_PLAN_DIR)/eco.plan
 
-$(ECO_PLAN_DIR)/start.dump: $(ECO_START_RESULTS)/6_final.odb $(call content,$(ECO_DIR)/dump_netlist.tcl)
+$(ECO_PLAN_DIR)/start.dump: $(ECO_START_RESULTS)/6_final.gds $(call content,$(ECO_DIR)/dump_netlist.tcl)
 	@mkdir -p $(@D)
-	DUMP_INPUT=$< DUMP_OUTPUT=$@ $(PNR_CMD) $(ECO_DIR)/dump_netlist.tcl > $(@D)/start_dump.log 2>&1 \
+	DUMP_INPUT=$(ECO_START_RESULTS)/6_final.odb DUMP_OUTPUT=$@ $(PNR_CMD) $(ECO_DIR)/dump_netlist.tcl > $(@D)/start_dump.log 2>&1 \
 	  || { tail -n 20 $(@D)/start_dump.log; exit 1; }
 
 $(ECO_PLAN_DIR)/new.dump: $(ECO_NETLIST) $(COLUMN_TILE_VIEWS) $(call content,$(ECO_DIR)/dump_netlist.tcl)
@@ -97,7 +97,7 @@ $(ECO_BUILD)/sram/fakeram_256x128.lib: $(COLUMN_SRAM_LAYOUT_LIB)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PLAN_DIR)/eco.plan $(ECO_START_RESULTS)/6_final.odb $(ECO_BUILD)/sram/fakeram_256x128.lib \
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PLAN_DIR)/eco.plan $(ECO_START_RESULTS)/6_final.gds $(ECO_BUILD)/sram/fakeram_256x128.lib \
     $(COLUMN_TILE_VIEWS) $(call content,$(ECO_DIR)/eco_apply.tcl $(PNR_ECO_REPAIR) $(COLUMN_CONFIG) $(COLUMN_SCRIPTS)/geometry.tcl \
     $(COLUMN_SCRIPTS)/fastroute.tcl $(COLUMN_SDC))
 	@mkdir -p $(ECO_RESULTS)
