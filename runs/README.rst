@@ -460,3 +460,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 10,805
      - eco-1.1
+   * - release-1.1
+     - 315851b
+     - both
+     - make release from a fresh clone in 1 h 43 min: SIGNOFF PASS at the release bars at both levels (tile 28, column 31 checks, equiv and frozen among them), project scripts and hand-off SDC check pass; tile views equal release 1.0's
+     - tile +19.1, column +22.5 (sign-off)
+     - 0
+     - tile +6.2, column +6.7
+     - 0
+     - 0
+     - 9,685 and 10,805
+     - release-1.1
