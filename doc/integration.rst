@@ -203,13 +203,13 @@ changed:
    * - column SDC, func and shift
      - written again from the patched column and the same constraints
    * - column LEF
-     - written again; the same pins, outline and blockages
+     - unchanged, byte for byte
    * - tile views
      - unchanged: the tile's files equal release 1.0's, its GDS apart from
        the time stamp
 
-Compare the ``SHA256SUMS`` of the two hand-offs to see which bytes
-changed.
+Run release-1.1 compared the two hand-offs (``runs/release-1.1.rst``).
+The tile's GDS differs from release 1.0's in its 162 date records alone.
 
 Estimates
 ---------
