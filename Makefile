@@ -42,7 +42,9 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module zeb_column $(SIM_MODELS) $(COLUMN_FILES)
 
 # Testbench in Verilator, every run of the design's bench
+# BENCH_PROBES adds modules that the bench binds into the design, outside sign-off's bench.
 BENCH_DIR := $(BUILD)/bench
+BENCH_PROBES ?=
 bench-verilator: $(BENCH_DIR)/verilator/zeb_column_tb
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
@@ -54,11 +56,11 @@ bench-verilator: $(BENCH_DIR)/verilator/zeb_column_tb
 	done; \
 	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
-$(BENCH_DIR)/verilator/zeb_column_tb: $(call content,$(SIM_MODELS) $(COLUMN_FILES) $(BENCH_FILES))
+$(BENCH_DIR)/verilator/zeb_column_tb: $(call content,$(SIM_MODELS) $(COLUMN_FILES) $(BENCH_PROBES) $(BENCH_FILES))
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module zeb_column_tb -Mdir $(@D)/obj -o ../zeb_column_tb \
-	  $(SIM_MODELS) $(COLUMN_FILES) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  $(SIM_MODELS) $(COLUMN_FILES) $(BENCH_PROBES) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # Testbench in the team's four-state simulator
