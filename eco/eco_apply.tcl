@@ -448,9 +448,9 @@ foreach entry $clock_pins {
   touch $best
 }
 
-# Stitch the new flops into chains 0 to 7 in pairs
-# Each pair goes in behind the nearest flop of those chains, so the chains keep their parity
-# and their end inverters. Chain 8 holds clk_fabric flops alone and is left as it is.
+# Stitch the new flops into the chains of their clock in pairs
+# Each pair goes in behind the nearest flop of a chain whose flops share its clock, so no chain
+# mixes clocks and the chains keep their parity and their end inverters where they can.
 set chains [dict create]
 set inverted [dict create]
 set channel [open $::env(ECO_START_CHAINS) r]
@@ -473,15 +473,18 @@ proc qn_net {inst} {
   return $net
 }
 
-set hosts {}
+set hosts [dict create]
 dict for {chain names} $chains {
-  if {$chain > 7} {
-    continue
-  }
+  set clock [get_name [lindex [get_property [get_pins [lindex $names 0]/CLK] clocks] 0]]
   foreach name [lrange $names 0 end-1] {
     set box [[$block findInst $name] getBBox]
-    lappend hosts [list $chain $name [$box xMin] [$box yMin]]
+    dict lappend hosts $clock [list $chain $name [$box xMin] [$box yMin]]
   }
+}
+set flop_clocks [dict create]
+foreach entry $clock_pins {
+  lassign $entry inst pin port
+  dict set flop_clocks [$inst getName] $port
 }
 set ordered [lsort -command {apply {{a b} {
   set ya [[lindex $a 0] yMin]
@@ -490,12 +493,27 @@ set ordered [lsort -command {apply {{a b} {
   return [expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}]
 }}} [lmap inst $new_flops { list [$inst getBBox] $inst }]]
 set ordered [lmap entry $ordered { lindex $entry 1 }]
+set groups {}
+foreach clock [lsort [dict keys $hosts]] {
+  set flops {}
+  foreach inst $ordered {
+    if {[dict get $flop_clocks [$inst getName]] eq $clock} {
+      lappend flops $inst
+    }
+  }
+  for {set index 0} {$index < [llength $flops]} {incr index 2} {
+    lappend groups [list $clock [lrange $flops $index [expr {$index + 1}]]]
+  }
+}
+if {[tcl::mathop::+ 0 {*}[lmap group $groups { llength [lindex $group 1] }]] != [llength $new_flops]} {
+  utl::error FLW 1025 "ECO: some new flops have a clock that no scan chain holds."
+}
 set inserted [dict create]
-for {set index 0} {$index < [llength $ordered]} {incr index 2} {
-  set group [lrange $ordered $index [expr {$index + 1}]]
+foreach entry $groups {
+  lassign $entry clock group
   set box [[lindex $group 0] getBBox]
   set best ""
-  foreach host $hosts {
+  foreach host [dict get $hosts $clock] {
     lassign $host chain name x y
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$best eq "" || $distance < [lindex $best 0]} {
