@@ -1,11 +1,12 @@
-# Release 1.1 functional ECO on the routed release 1.0 column
+# Functional ECO of release 1.2 on the routed release 1.0 column
 
 ECO_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO_ROOT := $(abspath $(ECO_DIR)/..)
 
 ECO_BUILD ?= $(ECO_ROOT)/build/zeb_column_eco
 ECO_SOURCE = $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+# Patches in the order they apply: the run status beat, then the FIFO pointer clear on overlapping resets
+ECO_PATCHES := $(addprefix $(ECO_DIR)/,run_status.patch reset_clear.patch)
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/zeb_column/base
 ECO_REPORTS = $(ECO_BUILD)/reports/asap7/zeb_column/base
 ECO_NETLIST = $(ECO_BUILD)/synth/zeb_column.v
@@ -33,7 +34,7 @@ eco_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(ECO_RESULTS),$(1),COLUMN_BUILD=$(E
 
 eco: eco-layout eco-design eco-frozen-check
 
-# Release 1.1 sources: a copy of the frozen tree with the patches applied
+# Release 1.2 sources: a copy of the frozen tree with the patches applied
 # The checkout's rtl/ and tb/ stay at release 1.0, so that make rebuilds the start layout.
 eco-source: $(ECO_SOURCE)/.patched
 
@@ -46,9 +47,9 @@ $(ECO_SOURCE)/.patched: $(call content,$(ECO_PATCHES) $(COLUMN_RTL) $(BENCH_FILE
 	  echo "eco: applying $$(basename $$patch)"; \
 	  patch -d $(ECO_SOURCE) -p1 --forward --batch < $$patch || exit 1; done
 	@touch $@
-	@echo "eco: release 1.1 sources in $(ECO_SOURCE)"
+	@echo "eco: release 1.2 sources in $(ECO_SOURCE)"
 
-# Design description of release 1.1 for sign-off, its files in the patched copy
+# Design description of release 1.2 for sign-off, its files in the patched copy
 eco-design: $(ECO_DESIGN)
 
 $(ECO_DESIGN): $(ECO_SOURCE)/.patched
@@ -57,18 +58,18 @@ $(ECO_DESIGN): $(ECO_SOURCE)/.patched
 	filter="$$filter | .model = \$$prefix + .model"; \
 	jq --arg prefix "$$prefix" "$$filter" $(ECO_SOURCE)/designs/zeb_column.json > $@.new
 	@mv $@.new $@
-	@echo "eco: $@ names the sources of release 1.1"
+	@echo "eco: $@ names the sources of release 1.2"
 
-# Synthesis of release 1.1 with the column's settings
+# Synthesis of release 1.2 with the column's settings
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): $(ECO_SOURCE)/.patched $(COLUMN_TILE_LIB) $(call content,$(COLUMN_SDC) $(TOOLS_DIR)/synth.tcl)
 	@mkdir -p $(@D)
-	@echo "synthesis: release 1.1 zeb_column into $(@D)"
+	@echo "synthesis: release 1.2 zeb_column into $(@D)"
 	@cd $(ECO_SOURCE) && $(SYNTH_CMD) -top zeb_column -filelist rtl/zeb_column.f -sdc $(abspath $(COLUMN_SDC)) \
 	  -out $(@D) -threads $(SYNTH_THREADS) -lib $(COLUMN_TILE_LIB) -lib $(COLUMN_SRAM_LIB) \
 	  -blackbox zeb_tile > $(@D)/synth.log 2>&1 \
-	  || { tail -n 40 $(@D)/synth.log; echo "synthesis: release 1.1 failed, see $(@D)/synth.log"; exit 1; }
+	  || { tail -n 40 $(@D)/synth.log; echo "synthesis: release 1.2 failed, see $(@D)/synth.log"; exit 1; }
 	@cat $(@D)/summary.rpt
 
 # Patch plan: the new netlist against the routed start, register by register
@@ -114,7 +115,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(call content,$(COLUMN_
 	$(call eco_flow,do-gds)
 
 # Flow gate and equivalence of the patched column, as for a routed level
-# The equivalence check runs in the patched copy, whose file list names the release 1.1 RTL.
+# The equivalence check runs in the patched copy, whose file list names the release 1.2 RTL.
 .PHONY: eco-check-flow eco-equiv
 
 eco-check-flow: $(ECO_RESULTS)/6_final.gds
@@ -129,7 +130,7 @@ eco-equiv: $(ECO_RESULTS)/6_final.gds
 # make eco-frozen writes the committed list from the patch stage's report, and each patch run
 # fails if the two differ.
 ECO_FROZEN_LIST = $(ECO_ROOT)/signoff/zeb_column.frozen.toml
-eco_frozen_write = { echo "\# Start cells that the release 1.1 patch removes: dead gates of the changed cones"; \
+eco_frozen_write = { echo "\# Start cells that the release 1.2 patch removes: dead gates of the changed cones"; \
   echo "\# Written by make eco-frozen from the patch stage's list of removed cells"; \
   echo "[frozen]"; echo "except = ["; sed 's/.*/  "&",/' $(ECO_REPORTS)/removed_cells.txt; echo "]"; }
 
@@ -144,10 +145,11 @@ eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb
 	  || { echo "eco: the removed cells differ from $(ECO_FROZEN_LIST); run make eco-frozen"; exit 1; }
 	@echo "eco: removed cells as listed in $(ECO_FROZEN_LIST)"
 
-# Bench checks of release 1.1, run in the patched copy
-# Both simulators, the release 1.0 comparison, the exact run cycle check with the decoder probe and
-# the proof of the decoder's counters. The comparison takes release 1.0 from this checkout's history.
-ECO_BENCH_TARGETS ?= bench-verilator bench bench-compat bench-run-cycles decoder-counters
+# Bench checks of release 1.2, run in the patched copy
+# Both simulators, the release 1.0 comparison, the exact run cycle check with the decoder probe, the
+# proof of the decoder's counters and the sweep of overlapping resets. The comparison takes release
+# 1.0 from this checkout's history.
+ECO_BENCH_TARGETS ?= bench-verilator bench bench-compat bench-run-cycles decoder-counters bench-reset-overlap
 
 .PHONY: eco-bench
 

@@ -584,6 +584,13 @@ dict for {chain names} $chains {
 }
 close $channel
 
+# Constrain the patched netlist from the column's constraints again
+# The start's written constraints name the pins of the start alone, so a new synchronizer stage
+# would miss the exceptions of its crossing. Port budgets count from the mean clock arrival of
+# the built tree, as after the start's clock tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 # Repair the patched logic alone
 # Every start cell and every net that the patch left alone is held, so the repair can only
 # size the new cells and buffer the new and rewired nets.

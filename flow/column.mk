@@ -20,7 +20,7 @@ COLUMN_TILE_VIEWS = $(addprefix $(COLUMN_ROOT)/build/zeb_tile/views/zeb_tile,.le
 column_flow = $(call pnr_flow,$(COLUMN_CONFIG),$(COLUMN_RESULTS),$(1),COLUMN_BUILD=$(COLUMN_BUILD) SYNTH_NETLIST_FILES=$(COLUMN_NETLIST) SDC_FILE=$(abspath $(COLUMN_SDC)) $(PNR_COLUMN_HOOKS))
 
 # Column layout that is signed off and handed off
-# Release 1.1 is the functional ECO on the routed release 1.0 column (eco/eco.mk builds it).
+# Release 1.2 is the functional ECO on the routed release 1.0 column (eco/eco.mk builds it).
 # COLUMN_FINAL_BUILD=$(COLUMN_BUILD) takes release 1.0's layout instead, with its own sources.
 COLUMN_FINAL_BUILD ?= $(COLUMN_ROOT)/build/zeb_column_eco
 COLUMN_FINAL_RESULTS = $(COLUMN_FINAL_BUILD)/results/asap7/zeb_column/base

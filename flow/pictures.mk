@@ -19,7 +19,7 @@ runs/zeb_tile_layout.png: $(TILE_RESULTS)/6_final.def scripts/draw_layout.py
 	$(PICTURE_PYTHON) scripts/draw_layout.py tile --def $(TILE_RESULTS)/6_final.def $(PICTURE_CELL_LEFS) \
 	  --height 600 --png $@
 
-# Release 1.1 column with the cells of its ECO marked
+# Release 1.2 column with the cells of its ECO marked
 runs/zeb_column_eco.png: $(COLUMN_FINAL_RESULTS)/6_final.def scripts/draw_layout.py
 	$(PICTURE_PYTHON) scripts/draw_layout.py column --def $(COLUMN_FINAL_RESULTS)/6_final.def $(PICTURE_CELL_LEFS) \
 	  --lef $(TILE_VIEWS)/zeb_tile.lef --lef $(PICTURE_KIT_LEF)/fakeram_256x128.lef --height 600 \

@@ -1,7 +1,154 @@
-# Start cells that the release 1.1 patch removes: dead gates of the changed cones
+# Start cells that the release 1.2 patch removes: dead gates of the changed cones
 # Written by make eco-frozen from the patch stage's list of removed cells
 [frozen]
 except = [
+  "_056486_",
+  "_056487_",
+  "_056498_",
+  "_056499_",
+  "_056500_",
+  "_056506_",
+  "_056513_",
+  "_056518_",
+  "_056523_",
+  "_056528_",
+  "_056533_",
+  "_056538_",
+  "_056543_",
+  "_056548_",
+  "_056553_",
+  "_056558_",
+  "_056563_",
+  "_056568_",
+  "_056573_",
+  "_056578_",
+  "_056583_",
+  "_056588_",
+  "_056593_",
+  "_056598_",
+  "_056603_",
+  "_056608_",
+  "_056613_",
+  "_056618_",
+  "_056623_",
+  "_056628_",
+  "_056633_",
+  "_056638_",
+  "_056643_",
+  "_056648_",
+  "_056653_",
+  "_056658_",
+  "_056663_",
+  "_056668_",
+  "_056673_",
+  "_056678_",
+  "_056683_",
+  "_056688_",
+  "_056693_",
+  "_056698_",
+  "_056703_",
+  "_056708_",
+  "_056713_",
+  "_056718_",
+  "_056723_",
+  "_056728_",
+  "_056733_",
+  "_056738_",
+  "_056743_",
+  "_056748_",
+  "_056753_",
+  "_056758_",
+  "_056763_",
+  "_056768_",
+  "_056773_",
+  "_056778_",
+  "_056783_",
+  "_056788_",
+  "_056793_",
+  "_056798_",
+  "_056803_",
+  "_056808_",
+  "_056813_",
+  "_056818_",
+  "_056823_",
+  "_056828_",
+  "_056833_",
+  "_056838_",
+  "_056843_",
+  "_056848_",
+  "_056853_",
+  "_056858_",
+  "_056863_",
+  "_056868_",
+  "_056873_",
+  "_056878_",
+  "_056883_",
+  "_056888_",
+  "_056893_",
+  "_056898_",
+  "_056903_",
+  "_056908_",
+  "_056913_",
+  "_056918_",
+  "_056923_",
+  "_056928_",
+  "_056933_",
+  "_056938_",
+  "_056943_",
+  "_056948_",
+  "_056953_",
+  "_056958_",
+  "_056963_",
+  "_056968_",
+  "_056973_",
+  "_056978_",
+  "_056983_",
+  "_056988_",
+  "_056993_",
+  "_056998_",
+  "_057003_",
+  "_057008_",
+  "_057013_",
+  "_057018_",
+  "_057023_",
+  "_057028_",
+  "_057033_",
+  "_057038_",
+  "_057043_",
+  "_057048_",
+  "_057053_",
+  "_057058_",
+  "_057063_",
+  "_057068_",
+  "_057073_",
+  "_057078_",
+  "_057083_",
+  "_057088_",
+  "_057093_",
+  "_057098_",
+  "_057103_",
+  "_057106_",
+  "_057107_",
+  "_057108_",
+  "_057113_",
+  "_057118_",
+  "_057123_",
+  "_057128_",
+  "_057133_",
+  "_057138_",
+  "_057143_",
+  "_057144_",
+  "_057146_",
+  "_057148_",
+  "_057149_",
+  "_057150_",
+  "_057151_",
+  "_057152_",
+  "_057153_",
+  "_057154_",
+  "_057155_",
+  "_057156_",
+  "_057157_",
   "_057159_",
   "_057168_",
   "_057169_",
@@ -1309,6 +1456,16 @@ except = [
   "_058485_",
   "_058486_",
   "_058488_",
+  "_087807_",
+  "_087808_",
+  "_087809_",
+  "_087810_",
+  "_087811_",
+  "_087812_",
+  "_087813_",
+  "_087814_",
+  "_087815_",
+  "_087816_",
   "_087817_",
   "_087818_",
   "_087819_",
@@ -1319,6 +1476,29 @@ except = [
   "_087824_",
   "_087825_",
   "_087826_",
+  "_089143_",
+  "_089152_",
+  "_089157_",
+  "_089158_",
+  "_089159_",
+  "_089160_",
+  "_089161_",
+  "_089162_",
+  "_089164_",
+  "_089165_",
+  "_089192_",
+  "_089200_",
+  "_089201_",
+  "_089202_",
+  "_089205_",
+  "_089206_",
+  "_089207_",
+  "_089208_",
+  "_089209_",
+  "_089210_",
+  "_089211_",
+  "_089212_",
+  "_089213_",
   "_089218_",
   "_089229_",
   "_089234_",
@@ -1328,6 +1508,9 @@ except = [
   "_089238_",
   "_089240_",
   "_089241_",
+  "_089816_",
+  "_089817_",
+  "_089818_",
   "_089824_",
   "_089825_",
   "_089833_",
@@ -1338,6 +1521,20 @@ except = [
   "_089854_",
   "_089855_",
   "_089856_",
+  "_089857_",
+  "_089858_",
+  "_089883_",
+  "_089884_",
+  "_089886_",
+  "_089887_",
+  "_089888_",
+  "_089889_",
+  "_089890_",
+  "_089891_",
+  "_089892_",
+  "_089893_",
+  "_089894_",
+  "_089983_",
   "rebuffer10942",
   "rebuffer10960",
   "rebuffer10962",
@@ -1446,6 +1643,18 @@ except = [
   "rebuffer11181",
   "rebuffer11182",
   "rebuffer11183",
+  "rebuffer15240",
+  "rebuffer15241",
+  "rebuffer15242",
+  "rebuffer15243",
+  "rebuffer15244",
+  "rebuffer15245",
+  "rebuffer16222",
+  "rebuffer16328",
+  "rebuffer21116",
+  "rebuffer21306",
+  "rebuffer21307",
+  "rebuffer21308",
   "rebuffer21335",
   "rebuffer21336",
   "rebuffer21337",
@@ -1461,8 +1670,11 @@ except = [
   "rebuffer21349",
   "rebuffer21350",
   "rebuffer21351",
+  "rebuffer21520",
+  "rebuffer21633",
   "rebuffer21784",
   "rebuffer21785",
+  "rebuffer21827",
   "rebuffer21830",
   "rebuffer21831",
   "rebuffer21832",
@@ -1473,6 +1685,8 @@ except = [
   "rebuffer21837",
   "rebuffer21838",
   "rebuffer21839",
+  "rebuffer21875",
+  "rebuffer21876",
   "rebuffer21924",
   "rebuffer21925",
   "rebuffer21926",
@@ -1487,6 +1701,7 @@ except = [
   "rebuffer21935",
   "rebuffer21936",
   "rebuffer21937",
+  "rebuffer22003",
   "rebuffer22165",
   "rebuffer22166",
   "rebuffer22167",
@@ -1494,6 +1709,21 @@ except = [
   "rebuffer22169",
   "rebuffer22170",
   "rebuffer22171",
+  "rebuffer22385",
+  "rebuffer22386",
+  "rebuffer22387",
+  "rebuffer22388",
+  "rebuffer22591",
+  "rebuffer22592",
+  "rebuffer22593",
+  "rebuffer22594",
+  "rebuffer22595",
+  "rebuffer22596",
+  "rebuffer22597",
+  "rebuffer22598",
+  "rebuffer585",
+  "rebuffer589",
+  "rebuffer591",
   "rebuffer635",
   "rebuffer636",
   "rebuffer637",

@@ -1,5 +1,6 @@
 include = ["signoff/zeb_column.limits.toml", "signoff/zeb_column.frozen.toml"]
-# Release 1.1: the run status beat as a functional ECO on the routed release 1.0 column
+# Release 1.2: the run status beat and the FIFO pointer clear on overlapping resets, as a functional
+# ECO on the routed release 1.0 column
 # make eco writes the design description, whose sources are the patched copy of the tree.
 design = "build/zeb_column_eco/zeb_column.json"
 
@@ -20,7 +21,7 @@ gds = "$column_results/6_final.gds"
 [frozen]
 start = "$start_results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on the routed release 1.0 column: new cells go into free sites with every start cell locked, and only the dead gates of the changed cones are removed"
+reason = "release 1.2 is a functional ECO on the routed release 1.0 column: new cells go into free sites with every start cell locked, and only the dead gates of the changed cones are removed"
 
 [[mode]]
 name = "func"
