@@ -1,4 +1,4 @@
-# Timing repair of the release 1.1 patch
+# Timing repair of the ECO patch
 
 # Repair setup without the last gasp, which would touch the clock tree, without cell moves, and
 # hold only at ends that miss, which the start has none of

@@ -46,7 +46,7 @@ PNR_COLUMN_CTS = $(TOOLS_DIR)/cts_settings.tcl
 PNR_COLUMN_HOOKS = TOOL_SETTINGS_TCL=$(PNR_COLUMN_SETTINGS) ROUTED_REPAIR_TCL=$(PNR_COLUMN_ROUTED_REPAIR) \
   TOOL_CTS_TCL=$(PNR_COLUMN_CTS)
 
-# Timing repair of the release 1.1 patch, which eco/eco_apply.tcl sources
+# Timing repair of the ECO patch, which eco/eco_apply.tcl sources
 PNR_ECO_REPAIR = $(TOOLS_DIR)/eco_repair.tcl
 
 # Run targets of the stock flow with the place-and-route tool
