@@ -21,7 +21,8 @@ signed 8-bit values in bits 255:128 (value ``j`` in bits ``128+8j+7:128+8j``).
 Within a fiber the coordinates rise strictly from group to group and within
 each group. Coordinate 255 is padding: it never matches, and it may only
 follow the real coordinates of a fiber's last group. A fiber therefore holds
-at most 255 nonzeros in at most 16 groups.
+at most 255 nonzeros in at most 16 groups. A fiber may also hold no nonzero,
+as one group of padding.
 
 Groups are addressed by an 11-bit linear group address L. Group L is stored
 in bank pair ``L mod 8`` at row ``L div 8``: the index word in
@@ -69,9 +70,10 @@ scan_out       out   9                  scan chain outputs
 
 Both streams use valid/ready on the rising edge of ``clk_fabric``. A beat is
 transferred on an edge where valid and ready are both high. ``fill_ready``
-does not wait for ``fill_valid``. ``result_valid`` does not wait for
-``result_ready``, and once raised it stays high with ``result_data`` held
-until the beat is taken, except at a reset.
+does not wait for ``fill_valid``, and the source may lower ``fill_valid`` or
+change ``fill_data`` before the beat is taken. ``result_valid`` does not
+wait for ``result_ready``, and once raised it stays high with
+``result_data`` held until the beat is taken, except at a reset.
 
 Fill packets
 ------------
@@ -124,8 +126,8 @@ A run packet with ``status`` set holds every later packet for longer, until
 its status beat has been written into the result FIFO.
 The fill FIFO takes up to 8 beats behind it, and ``fill_ready`` then stays
 low until the run has ended. You can therefore tell that a run has ended when
-a packet sent behind it is taken in, or when the ninth beat sent behind it is
-accepted.
+the ninth beat sent behind it is accepted, or, for a run with ``status`` set,
+when its status beat arrives.
 
 Configuration state
 -------------------
@@ -153,8 +155,8 @@ drained give no beat.
 
 The result port needs two ``clk_fabric`` cycles (2.82 ``clk_core`` cycles)
 for a drained pass. Runs whose drained passes come faster than that are held
-back by the result port: the tiles stall a drained pass until its sum has
-room in a 4-entry queue in each tile.
+back by the result port: the tiles stall a drained pass until its
+accumulator value has room in a 4-entry queue in each tile.
 
 Run status beat
 ---------------
@@ -193,10 +195,12 @@ Run cycles
   run itself does. The count includes
   stalls from bank conflicts and from a full result path, and the done
   chain's latency, which depends on the tile that finishes last. For the
-  ``T0`` run (one drained pass, one group on each side, on the idle design)
-  it is 34. It is 35 if coordinate 15 of the two groups differs (for example
-  when one group has 16 nonzeros and the other ends in padding), because the
-  merge then retires the two windows in separate cycles.
+  ``T0`` run, laid out as in section Throughput, it is 34. It is 35 if
+  coordinate 15 of the two groups differs (for example when one group has 16
+  nonzeros and the other ends in padding), because the merge then retires the
+  two windows in separate cycles. With the weight group on the activation's
+  bank pair instead, the two figures are 35 and 36, as long as the arbiter of
+  that pair serves the activation feeder first, as it does after a reset.
 
 Packet error
   Set by a header beat with a nonzero bit in bits 255:2 that the packet
@@ -246,10 +250,13 @@ descriptor write during a run          As for a context write.
 two context writes to one entry        The later one holds.
 one accumulator in several passes      Passes update it in pass order. A pass that does not clear it adds
                                        to the value that the pass before left, with no cycle between them.
-result_ready held low                  Drained passes wait in the tiles, the drain chain and the 8-entry
-                                       result FIFO. A tile whose queue of finished sums is full starts no
-                                       further drained pass, and passes that are not drained go on. Nothing
-                                       is lost.
+result_ready held low                  Drained passes wait in the tiles, the drain chain, the 8-entry
+                                       result FIFO and the result port, which holds one beat in its own
+                                       register beside the FIFO, 9 beats in all. A tile whose queue of
+                                       accumulator values is full starts no further drained pass, and passes
+                                       that are not drained go on. Nothing is lost. A run with ``status`` set
+                                       and four drained passes, started with the result path empty,
+                                       therefore ends while ``result_ready`` is held low.
 status beat and result beats of a run  The status beat is written into the result FIFO after the last result
                                        beat of its run, once every result beat of that run and of earlier
                                        runs has been written.
@@ -271,13 +278,27 @@ general), and the next pass follows with no cycle between them. Bank
 conflicts, the 32-group activation window and the result port can add
 cycles.
 
-The sustained workload's figure is
+The specification counts nonzeros where this page counts groups. Padding
+passes through the merge like any coordinate, so a fiber of ``n`` nonzeros
+takes ``ceil(n/16)`` groups of the merge (an empty fiber takes one), and the
+two counts agree for fibers that fill their groups.
+
+The sustained workload is four runs of 16 passes with drain mask 8888
+(hexadecimal). Every tile accumulates each output over four passes and
+clears it at the first of them. Every fiber, activation and weight alike,
+has a group count drawn uniformly from 1 to 16 and its coordinates drawn at
+random. The workload's figure is
 
     ``bound_pct = 100 * (T - T0) / sum over passes of max over tiles of 16 (ceil(a/16) + ceil(b/16)) / W``
 
-where ``T`` counts ``clk_core`` cycles from the acceptance of the run packet
-to the last result beat of the run, and ``T0`` is the same count for a run
-of one drained pass with one group on each side, taken on the idle design.
+where ``a`` and ``b`` are the nonzeros of a tile's two fibers in the pass,
+``T`` counts ``clk_core`` cycles from the acceptance of the run packet to the
+last result beat of the run, and ``T - T0`` and the sum are both taken over
+the four runs. ``T0`` is the same count for the ``T0`` run, one drained pass
+with one group on each side, taken on the idle design. Every tile reads the
+same weight group, which lies on another bank pair than the activation
+group. The nine reads of the run meet on eight bank pairs, so at least two
+always share one, and the count depends on which do (see Run cycles).
 ``T0`` is the specified fixed latency and must be at most 80 ``clk_core``
 cycles.
 
@@ -415,10 +436,10 @@ Passes
 A tile starts pass ``p`` when the first groups of both fibers are present
 and the previous pass has retired its last windows. It reads context entry
 ``p`` at that point. A drained pass starts only once it has reserved an
-entry in the tile's 4-entry queue of finished sums. ``done_out`` counts
+entry in the tile's 4-entry queue of accumulator values. ``done_out`` counts
 finished passes (modulo 64, the modular minimum as for ``credit_out``); a
 pass is finished when its accumulator has been written back and, if it is
-drained, its sum is in the queue.
+drained, the accumulator value after the pass is in the queue.
 
 Drain chain
 ~~~~~~~~~~~
@@ -427,9 +448,10 @@ The drain chain carries 128-bit beats up the column on credits. Each
 ``drain_in`` has a 4-entry receive buffer, and each sender starts with 4
 credits. ``u_tile3`` and ``u_tile7`` start beats: at each drained pass,
 ``u_tile7`` starts the beat of tiles 4 to 7 and ``u_tile3`` the beat of tiles
-0 to 3, each with its own sum in lane 3 and zeros elsewhere. The other tiles
-write their sum into lane ``tile_index mod 4`` of the beat of their half and
-pass the beat of the other half on unchanged. ``u_tile3`` sends the beat of
+0 to 3, each with its own accumulator value after the pass in lane 3 and
+zeros elsewhere. The other tiles write their accumulator value after the
+pass into lane ``tile_index mod 4`` of the beat of their half and pass the
+beat of the other half on unchanged. ``u_tile3`` sends the beat of
 tiles 0 to 3 of a pass ahead of the beat of tiles 4 to 7 of that pass, so
 beats reach the column in the order of the result stream. ``u_tile7``
 ignores ``drain_in_*``.
