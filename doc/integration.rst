@@ -125,9 +125,11 @@ Clocks and resets
 Release the resets in either order. The fill port opens on the first
 ``clk_fabric`` edge at which ``fill_ready`` is high after both have ended,
 and the first beat it takes is a header. After power-up either reset may be
-asserted alone. What each does at the
-ports is given in *Zeballos-CGRA interface*, section Clocks, resets and
-modes.
+asserted alone, or while the other is asserted. Two resets that overlap by
+at least four cycles of the slower clock leave the column as after both
+together, with the compute logic reset, both FIFOs empty and a header as the
+next beat. What each does at the ports is given in *Zeballos-CGRA
+interface*, section Clocks, resets and modes.
 
 Power
 -----

@@ -308,39 +308,53 @@ Clocks, resets and modes
 ``clk_core`` clocks the banks, feeders, tiles and almost all logic of the
 column. ``clk_fabric`` clocks only the write side of the fill FIFO, the read
 side of the result FIFO and the port handshakes. Both clocks must run while
-either reset is asserted. A reset must stay asserted for at least 16 cycles
-of each clock. At power-up you must assert both resets together.
+either reset is asserted. Outside a reset either clock may stop, and either
+may run at a longer period than its rated one. A reset must stay asserted
+for at least 16 cycles of each clock. At power-up you must assert both
+resets together.
 
 ``rst_core_n`` (compute reset)
   Closes the fill and result ports on a ``clk_fabric`` edge first, and only
   then resets the compute logic. The fall of the pin is synchronized into the
-  compute domain and then into the fabric domain, so the ports can still
-  transfer on up to seven ``clk_fabric`` edges after it and are closed from
-  the eighth edge on. The compute logic enters reset only after that. The
-  compute reset resets the packet decoder, feeders, descriptor and
-  context tables, accumulators, tiles, drain chain and result collector. The
-  banks keep their contents. The fill beats still in the FIFO and the result
-  beats not yet taken are dropped, and so is the rest of a packet that the
-  reset cut. The fabric logic keeps track of packet boundaries across a
-  compute reset, so the source must go on with the beats of a packet that it
-  had started, and after release the decoder skips them up to the next
-  header. The ports reopen once the compute logic is out of reset.
+  compute domain and then into the fabric domain, so at the rated clock
+  periods the ports can still transfer on up to seven ``clk_fabric`` edges
+  after it and are closed from the eighth edge on. The compute logic enters
+  reset only after that. The compute reset resets the packet decoder,
+  feeders, descriptor and context tables, accumulators, tiles, drain chain
+  and result collector. The banks keep their contents. The fill beats still
+  in the FIFO and the result beats not yet taken are dropped, and so is the
+  rest of a packet that the reset cut. The fabric logic keeps track of packet
+  boundaries across a compute reset, so the source must go on with the beats
+  of a packet that it had started, and after release the decoder skips them
+  up to the next header. The ports reopen once the compute logic is out of
+  reset.
 
 ``rst_fabric_n`` (fabric reset)
   The fall of the pin is synchronized, and the fabric logic enters reset on
-  the second or third ``clk_fabric`` edge after it. ``fill_ready`` and ``result_valid`` are low
-  from that edge on, so no beat is taken or offered while the fabric logic is
-  in reset. The fabric side of both FIFOs is reset, and the compute side goes
-  on. Fill beats accepted before the reset are still executed, and the next beat
-  after the reset is taken as a header, so a packet that the reset cut ends
-  there. Result beats not yet taken are dropped, and the result stream
-  resumes with the first beat (tiles 0 to 3) of a drained pass, so beat
-  pairs are never split.
+  the second or third ``clk_fabric`` edge after it. ``fill_ready`` and
+  ``result_valid`` are low from that edge on, so no beat is taken or offered
+  while the fabric logic is in reset. The fill framer and the result port
+  are reset. The FIFO pointers and the fill beats in the FIFO are kept, and
+  the compute side goes on. Fill beats accepted before the reset are still
+  executed, and the next beat after the reset is taken as a header, so a
+  packet that the reset cut ends there. Result beats not yet taken are
+  dropped. Beats that the compute side writes into the result FIFO while the
+  ports are closed may be dropped too, and which of them are dropped is not
+  specified. The result stream resumes with the first beat (tiles 0 to 3) of
+  a drained pass, or with a status beat, so beat pairs are never split.
+
+Either reset may be asserted while the other is asserted. If the two overlap
+by at least four cycles of the slower clock, the column ends as after both
+together: the compute logic is reset, both FIFOs are empty and the next beat
+is a header. A shorter overlap in which ``rst_fabric_n`` falls first may
+let the ports open between the two, and it then acts as a fabric reset
+followed by a compute reset.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
 The fill port is first open on the first ``clk_fabric`` edge at which
 ``fill_ready`` is high after both resets have ended. The first beat after a
-reset is a header.
+fabric reset, or after both resets, is a header. After a compute reset alone
+you go on with the packet that you had started.
 
 Scan
 ~~~~
