@@ -73,7 +73,8 @@ Units
        until the first beat of a pair.
    * - reset control
      - ``zeb_reset_ctrl``
-     - Reset synchronizers, port closing and the compute reset.
+     - Reset synchronizers, port closing, the compute reset and the FIFO
+       pointer clear.
    * - operand banks
      - ``zeb_sram_256x128`` (16)
      - ``u_bank_index0`` to ``u_bank_index7`` and ``u_bank_value0`` to
@@ -397,47 +398,69 @@ within one sampling period.
 Resets
 ~~~~~~
 
-Each reset pin goes through a reset synchronizer (``zeb_reset_sync``,
-asynchronous assertion, release after two edges) into its own domain. These
-synchronizers are the only flops with an asynchronous reset, because ASAP7
-scan flops have none. All other control state has a synchronous reset, and
-pure data registers have no reset. The banks keep their contents through
-either reset.
+Each reset pin goes through a reset synchronizer (``zeb_reset_sync``) into
+its own domain. The synchronizer samples the pin on two edges of its own
+clock, for the fall as for the rise, so each domain enters and leaves reset
+on a clock edge. No flop of the design has an asynchronous reset, and ASAP7
+scan flops have none. Control state has a synchronous reset, and pure data
+registers have no reset. The banks keep their contents through either
+reset.
 
 When ``rst_core_n`` falls, the ports close before the compute logic is reset:
 
-1. The core reset synchronizer asserts at once.
+1. The core reset synchronizer asserts on the second ``clk_core`` edge after
+   the fall.
 2. Its output, synchronized into ``clk_fabric``, sets the flop
    ``ports_closed``, which takes ``fill_ready`` and ``result_valid`` low on a
-   ``clk_fabric`` edge.
-3. ``ports_closed``, synchronized back into ``clk_core``, lets the compute
-   reset assert.
+   ``clk_fabric`` edge. The acknowledgement flop ``core_closed`` is set on
+   the same edge.
+3. ``core_closed``, synchronized back into ``clk_core``, lets the compute
+   reset assert in ``core_logic_reset``.
 4. The compute reset reaches each tile row through one register and is
    registered again at the tile pin. The column's own core logic uses a copy
    delayed by the same two registers, so tiles and column enter and leave
    reset on the same edge.
 
-Counting these stages, the compute reset takes effect no later than 12
+At the rated clocks step 2 ends within three ``clk_fabric`` cycles of the
+second edge, before the seventh ``clk_core`` edge, step 3 asserts
+``core_logic_reset`` by the ninth edge and step 4 reaches every register by
+the eleventh. The compute reset therefore takes effect no later than 12
 ``clk_core`` cycles after the pin falls, well within the minimum reset pulse
 of 16 cycles of each clock. When ``rst_core_n`` rises, the compute reset ends
-after the synchronizer and the two distribution registers, and
-``ports_closed`` clears only after the release has crossed back into
-``clk_fabric``. That crossing takes at least two ``clk_fabric`` edges (2000
-ps) against 1418 ps for the two distribution registers, so the ports reopen
-after the logic behind them has left reset.
+after the synchronizer, ``core_logic_reset`` and the two distribution
+registers. The ports are held closed from the ``clk_core`` side by the flop
+``core_busy``, which clears only after the compute reset has ended, and
+``ports_closed`` clears once that release has crossed into ``clk_fabric``.
+The ports therefore reopen after the logic behind them has left reset,
+whatever the ratio of the two clocks.
 
-A FIFO pointer is cleared only while both domains are in reset. A reset of one
-domain alone therefore cannot make a Gray pointer jump. The read side of the
-fill FIFO flushes during the compute reset, and the read side of the result
-FIFO flushes while ``ports_closed`` is set. The fill framer is reset by the
-fabric reset alone, so the beat after a fabric reset is a header. The decoder
-waits for a header after a compute reset and drops beats until one arrives
-with the start bit. The result collector keeps the position of the beat pair
-and is reset by the compute reset alone. It writes a first-of-pair bit with
-each beat into the result FIFO, and after any reset the result port drops
-beats until a first beat, so pairs are never split. The resulting behaviour at
-the ports is given in *Zeballos-CGRA interface*, section Clocks, resets and
-modes.
+The FIFO pointers are cleared only when the two resets overlap, that is, when
+the compute reset is asserted while the synchronized fabric reset is
+asserted. The ``clk_core`` side then starts the clear (``core_fifo_clear``)
+and holds it until the fabric reset has ended and the fabric side has
+acknowledged its own clear. The fabric side clears its pointers, the write
+side of the fill FIFO and the read side of the result FIFO, for as long as it
+sees the request, whether or not the fabric reset still lasts. It
+acknowledges through a ``clk_fabric`` flop that changes on the edge that
+clears its pointers. The ``clk_core`` side waits one more cycle after the
+synchronized acknowledgement, because pointers that left the fabric side on
+that edge may cross one cycle later. The ports stay closed for the whole
+clear. Once started, the clear therefore reaches both sides however the
+overlap ends, and neither side samples a pointer of the other that jumps
+while it is open.
+
+A reset of one domain alone clears no pointer, and neither does an overlap of
+the two pins too short to meet the condition above. The read side of the fill
+FIFO drops its remaining words one a cycle during the compute reset, and the
+read side of the result FIFO drops beats while the ports are closed. The fill
+framer is reset by the fabric reset alone, so the beat after a fabric reset
+is a header. The decoder waits for a header after a compute reset and drops
+beats until one arrives with the start bit. The result collector keeps the
+position of the beat pair and is reset by the compute reset alone. It writes
+a first-of-pair bit with each beat into the result FIFO, and after any reset
+the result port drops beats until a first beat, so pairs are never split. The
+resulting behaviour at the ports is given in *Zeballos-CGRA interface*,
+section Clocks, resets and modes.
 
 Modes
 ~~~~~
