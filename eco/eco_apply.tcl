@@ -538,42 +538,55 @@ foreach entry $groups {
 }
 
 # Mend the parity of a chain that took an odd number
+# The end inverter goes in, or comes out, in front of the buffer that drives the port, so the
+# port keeps its net and its buffer.
+proc port_buffer {port} {
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 1026 "ECO: no buffer drives port [$port getName]."
+}
+
 dict for {chain count} $inserted {
   if {$count % 2 == 0} {
     continue
   }
-  set names [dict get $chains $chain]
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set last_net [qn_net [$block findInst [lindex $names end]]]
+  set buffer_input [[port_buffer $port] findITerm A]
+  set end_net [$buffer_input getNet]
+  touch $end_net
   if {[dict get $inverted $chain]} {
     set inverter [$block findInst "scan_chain${chain}_inverter"]
-    set old_net [$port getNet]
+    if {$inverter eq "NULL" || [[$inverter findITerm Y] getNet] ne $end_net} {
+      utl::error FLW 1027 "ECO: scan_chain${chain}_inverter does not drive the buffer of scan_out\[$chain\]."
+    }
+    set chain_net [[$inverter findITerm A] getNet]
     lappend removed [$inverter getName]
+    dict unset start_masters [$inverter getName]
+    dict set start_removed [$inverter getName] 1
     odb::dbInst_destroy $inverter
-    $port disconnect
-    odb::dbNet_destroy $old_net
-    $port connect $last_net
+    $buffer_input disconnect
+    odb::dbNet_destroy $end_net
+    $buffer_input connect $chain_net
+    touch $chain_net
     dict set inverted $chain 0
   } else {
     set master [$db findMaster INVx2_ASAP7_75t_L]
     set inverter [odb::dbInst_create $block $master "eco_scan_chain${chain}_inverter"]
-    set box [[$block findInst [lindex $names end]] getBBox]
+    set box [[$buffer_input getInst] getBBox]
     $inverter setLocation [$box xMin] [$box yMin]
     $inverter setPlacementStatus PLACED
     lappend added $inverter
-    set old_net [$port getNet]
-    $port disconnect
-    if {[llength [$old_net getITerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
-    [$inverter findITerm A] connect $last_net
     set out_net [odb::dbNet_create $block "eco_scan_chain${chain}_out"]
+    $buffer_input disconnect
+    [$inverter findITerm A] connect $end_net
     [$inverter findITerm Y] connect $out_net
-    $port connect $out_net
+    $buffer_input connect $out_net
     touch $out_net
     dict set inverted $chain 1
   }
-  touch $last_net
 }
 
 set channel [open [file join $report_dir scan_chains.rpt] w]

@@ -140,7 +140,7 @@ index 7207faf..91483b9 100644
  
  
 diff --git a/tb/zeb_column_tb.sv b/tb/zeb_column_tb.sv
-index 167c2a7..3b6d20b 100644
+index 167c2a7..4c26b2e 100644
 --- a/tb/zeb_column_tb.sv
 +++ b/tb/zeb_column_tb.sv
 @@ -58,6 +58,7 @@ module zeb_column_tb;
@@ -168,7 +168,50 @@ index 167c2a7..3b6d20b 100644
        end_bench();
      end
    endfunction
-@@ -1806,6 +1808,159 @@ module zeb_column_tb;
+@@ -1475,6 +1477,33 @@ module zeb_column_tb;
+     end
+   endtask
+ 
++  // Run the T0 run with u_tile0's weight group on the activation's bank pair
++  // Each tile reads a copy of the weight group on a bank pair of its own, so u_tile0's read meets the
++  // activation read on one pair.
++  task automatic status_t0_shared(fiber_t activation, fiber_t weight, longint expected);
++    int base;
++
++    base = (source.next_free + 7) / 8 * 8;
++    activation = source.place_at(activation, base);
++    source.send_descriptor(0, 0, activation);
++    for (int t = 0; t < TILES; t++) begin
++      source.send_descriptor(t + 1, 0, source.place_at(weight, base + 8 + t));
++    end
++    source.next_free = base + 16;
++    source.send_context(8'hFF, 0, 0, 1'b1);
++    wait_idle();
++    last_status_cycles = -1;
++    source.send_run(1, 16'h0001, 1'b1);
++    wait_results();
++    if (last_status_cycles != expected) begin
++      bench_error($sformatf("T0 run on a shared bank pair with lane 15 coordinates %0d and %0d gave %0d run cycles, not %0d",
++                            activation.group[0][127:120], weight.group[0][127:120], last_status_cycles, expected));
++    end else begin
++      progress($sformatf("T0 run on a shared bank pair with lane 15 coordinates %0d and %0d gave %0d run cycles",
++                         activation.group[0][127:120], weight.group[0][127:120], last_status_cycles));
++    end
++  endtask
++
+   // Status beats on the idle design, back to back and on stalled runs
+   task automatic test_status();
+     fiber_t      crowded [9];
+@@ -1488,6 +1517,8 @@ module zeb_column_tb;
+     status_t0_run(generator.sparse(1, 0, 254, -128, 127, 15), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES);
+     status_t0_run(generator.span(100, 115), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 1);
+     status_t0_run(generator.span(100, 115), generator.span(100, 115), T0_RUN_CYCLES);
++    status_t0_shared(generator.sparse(1, 0, 254, -128, 127, 15), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 1);
++    status_t0_shared(generator.span(100, 115), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 2);
+ 
+     // Runs of none, one and sixteen drained passes, mixed with runs without status
+     source.make_pool(1, 1'b1);
+@@ -1806,6 +1837,159 @@ module zeb_column_tb;
      wait_results();
    endtask
  
@@ -328,7 +371,7 @@ index 167c2a7..3b6d20b 100644
    // Main sequence
    initial begin
      int    watchdog_us;
-@@ -1819,6 +1974,8 @@ module zeb_column_tb;
+@@ -1819,6 +2003,8 @@ module zeb_column_tb;
      rst_core_n = 1'b0;
      rst_fabric_n = 1'b0;
      bench_errors = 0;
@@ -337,7 +380,7 @@ index 167c2a7..3b6d20b 100644
      checks_armed = 1'b0;
      fill_hold = 1'b0;
      fill_gap_percent = 0;
-@@ -1856,6 +2013,7 @@ module zeb_column_tb;
+@@ -1856,6 +2042,7 @@ module zeb_column_tb;
  
      // Watchdog
      watchdog_us = 30;
