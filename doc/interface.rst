@@ -198,9 +198,9 @@ Run cycles
   ``T0`` run, laid out as in section Throughput, it is 34. It is 35 if
   coordinate 15 of the two groups differs (for example when one group has 16
   nonzeros and the other ends in padding), because the merge then retires the
-  two windows in separate cycles. With the weight group on the activation's
-  bank pair instead, the two figures are 35 and 36, as long as the arbiter of
-  that pair serves the activation feeder first, as it does after a reset.
+  two windows in separate cycles. If instead each tile reads a copy of the
+  weight group on a bank pair of its own, so that the read of ``u_tile0``
+  shares the activation's pair, the two figures are 35 and 36.
 
 Packet error
   Set by a header beat with a nonzero bit in bits 255:2 that the packet
@@ -473,12 +473,13 @@ ignores ``drain_in_*``.
 Changes from release 1.0
 ------------------------
 
-Release 1.1 adds the run status beat and nothing else. The SoC's driver gets
-an end-of-run event, the run's compute time and a sign of a malformed packet
-on the result stream, which it already reads. It is the one change to the RTL
-since the RTL freeze of release 1.0, and it is made as a functional ECO on
-the routed release 1.0 column, so the tile and every release 1.0 cell of the
-column stay as they were.
+Release 1.1 adds the run status beat. The SoC's driver gets an end-of-run
+event, the run's compute time and a sign of a malformed packet on the result
+stream, which it already reads. Release 1.2 keeps it and makes overlapping
+resets end as both resets together. These are the two changes to the RTL
+since the RTL freeze of release 1.0, and they are made as a functional ECO
+on the routed release 1.0 column, so the tile and every release 1.0 cell of
+the column stay as they were.
 
 ====================================== ======================================================================
 item                                   change
@@ -489,6 +490,7 @@ holding of later packets               a run with ``status`` set holds them unti
                                        result FIFO, a run with ``status`` 0 as before
 header checks                          a malformed header or a descriptor write to feeders 9 to 15 sets the
                                        packet error flag, with no other change in its effect
+overlapping resets                     end as both resets together (release 1.2)
 ports, tile, banks, timing             unchanged
 ====================================== ======================================================================
 
