@@ -76,9 +76,10 @@ of the plan and were handled in the same way. The plan as corrected is
        bank. A core reset does the same to the result FIFO.
      - serious
      - The ports close before the logic behind them is reset, and FIFO
-       pointers are cleared only when both domains are in reset. The first
-       form of this fix, a combined asynchronous reset, was replaced after
-       R15.
+       pointers are cleared only when the two resets overlap, on both sides
+       and behind closed ports. The first form of this fix, a combined
+       asynchronous reset, was replaced after R15, and its clear was made
+       two-sided after D1.
      - ``test=reset_core``, ``test=reset_fabric``
    * - R7
      - At W = 16 the tile holds about 14,400 flops (48 buffered groups of 256
@@ -164,8 +165,8 @@ of the plan and were handled in the same way. The plan as corrected is
      - serious
      - No reset crosses between the domains asynchronously. The ports close
        on a ``clk_fabric`` edge before the compute reset takes effect, FIFO
-       pointers are cleared only when both domains are in reset, and the read
-       side flushes.
+       pointers are cleared only when the two resets overlap, on both sides,
+       and the read side flushes.
      - ``test=reset_core``, ``test=reset_fabric``, clock-domain crossing
        check of sign-off
    * - R16
@@ -249,10 +250,11 @@ corrected for each finding below. The tests named here are in the release
      - A new ``clk_core`` flop on chain 8, which holds only ``clk_fabric``
        flops, makes a scan hop between the clocks.
      - moderate
-     - New flops join chains 0 to 7 in pairs, each behind the nearest flop
-       of those chains, and chain 8 is left as it is.
+     - New flops join the chains of their own clock in pairs, each behind the
+       nearest flop of those chains, so new ``clk_core`` flops join chains 0
+       to 7 and chain 8 takes ``clk_fabric`` flops alone.
      - Scan shift of every chain and flat timing in ``shift`` on the patched
-       layout (``make own-checks``, run eco-1.1)
+       layout (``make own-checks``, runs eco-1.1 and eco-1.2)
    * - C5
      - The run number wraps after 65,536 runs and the counter saturates after
        2^32 cycles, both far past the bench's time, so their mutants survive.
@@ -261,3 +263,59 @@ corrected for each finding below. The tests named here are in the release
      - ``make decoder-counters`` in the patched tree (proof by induction);
        passed, and failed on decoders whose run number or counter is cut
        short
+
+Release 1.2 change
+------------------
+
+The FIFO pointer clear of release 1.2 (*Zeballos-CGRA design plan*, section
+Resets) was reviewed against the interface and the release 1.1 top-level RTL
+after its RTL was written, apart from its design. D1 is the fault that the
+change fixes, and D2 and D3 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - 15 fill beats are taken and both FIFO pointers stand at 15.
+       ``rst_fabric_n`` falls for 16 ns, and ``rst_core_n`` falls 7.5 to
+       10.5 ns after it. The compute side clears its pointers, but the
+       fabric reset ends before the request has crossed, so the fill FIFO's
+       write pointer stays at 15. The decoder then reads old run headers
+       between the cleared read pointer and the old write pointer, and the
+       column sends status beats of runs that nobody sent.
+     - serious
+     - The request holds until the fabric reset has ended and the fabric
+       side has acknowledged its clear from a flop on the clearing edge. The
+       fabric side clears for as long as it sees the request, and the ports
+       stay closed throughout.
+     - ``test=reset_overlap`` in the sign-off bench (16 of 26 trials fail on
+       the release 1.1 RTL) and ``make bench-reset-overlap`` (23 of 3,374
+       and 23 of 1,205 fail on it, 0 of 6,584 on release 1.2),
+       ``runs/reset-overlap.rst``
+   * - D2
+     - The pins need not overlap for the clear to start: with
+       ``rst_core_n`` rising 250 ps before ``rst_fabric_n`` falls, the
+       compute reset, two registers later than the pin, still meets the
+       synchronized fabric reset. With the fabric reset first the clear can
+       start after the fabric logic has left reset. The plan and a comment
+       said that the clear starts while both domains are in reset.
+     - minor
+     - The plan and the comment say that the clear starts when the compute
+       reset meets the synchronized fabric reset. The ports are closed
+       throughout, so nothing changes at the ports.
+     - Text only. The sweep covers these offsets (-20 to +40 ns).
+   * - D3
+     - The overlap test runs at the rated clock periods only, because the
+       bench's port checks assume the rated closing window of the compute
+       reset. With ``clk_core`` at 3 ns it reports ports open in reset that
+       are legal at that period.
+     - minor
+     - None in this release. The interface allows slower clocks, and the
+       project's bench does not run them.
+     - Open

@@ -51,7 +51,7 @@ index 00b2bd7..6140fec 100644
 +	    || { echo "bench_reset_overlap: no trial count in $$log"; echo "BENCH RESET OVERLAP FAIL"; exit 1; }; \
 +	done; echo "BENCH RESET OVERLAP PASS"
 diff --git a/rtl/top/zeb_reset_ctrl.sv b/rtl/top/zeb_reset_ctrl.sv
-index 6271179..76c07dc 100644
+index 6271179..c54fc44 100644
 --- a/rtl/top/zeb_reset_ctrl.sv
 +++ b/rtl/top/zeb_reset_ctrl.sv
 @@ -28,6 +28,9 @@ module zeb_reset_ctrl (
@@ -99,7 +99,7 @@ index 6271179..76c07dc 100644
    // Reset the core logic only behind closed ports
    // The acknowledgement names the core reset alone, as ports closed by a fabric reset may be
    // about to open again.
-@@ -83,19 +97,20 @@ module zeb_reset_ctrl (
+@@ -83,19 +97,21 @@ module zeb_reset_ctrl (
      core_logic_reset <= core_pin_reset & (core_logic_reset | core_closed_seen);
    end
  
@@ -115,11 +115,13 @@ index 6271179..76c07dc 100644
 -  // Hold the FIFO pointer clear until the fabric reset has ended
 -  // The core side stays cleared while the fabric side may still be clearing, so neither
 -  // side ever samples a pointer of the other that jumps outside a reset. Starting from the
+-  // column reset keeps the collector idle on the first cycle, before the ready flag falls.
 +  // Clear the FIFO pointers when the two resets overlap
-+  // The clear starts while both domains are in reset and ends only after the fabric reset has
-+  // ended and the fabric side has acknowledged its own clear, so both sides clear whatever the
-+  // overlap, and neither samples a jumping pointer while the other is open. Starting from the
-   // column reset keeps the collector idle on the first cycle, before the ready flag falls.
++  // The clear starts when the compute reset meets the synchronized fabric reset and ends only
++  // after the fabric reset has ended and the fabric side has acknowledged its own clear, so both
++  // sides clear however the overlap ends, and neither samples a jumping pointer while the other is
++  // open. Starting from the column reset keeps the collector idle on the first cycle, before the
++  // ready flag falls.
    always_ff @(posedge clk_core) begin
 -    core_fifo_clear <= fabric_reset_seen & (core_fifo_clear | core_reset);
 +    core_fifo_clear <= (core_reset & fabric_reset_seen) | (core_fifo_clear & (fabric_reset_seen | !fabric_cleared));
