@@ -449,8 +449,11 @@ clear. Once started, the clear therefore reaches both sides however the
 overlap ends, and neither side samples a pointer of the other that jumps
 while it is open.
 
-A reset of one domain alone clears no pointer, and neither does an overlap of
-the two pins too short to meet the condition above. The read side of the fill
+Because both resets reach this point through synchronizers and the compute
+reset through two more registers, the condition can hold for pins a few
+``clk_core`` cycles apart that never overlap, and the clear can start after
+the fabric logic has left reset. The ports are closed in either case. Resets
+further apart, or of one domain alone, clear no pointer. The read side of the fill
 FIFO drops its remaining words one a cycle during the compute reset, and the
 read side of the result FIFO drops beats while the ports are closed. The fill
 framer is reset by the fabric reset alone, so the beat after a fabric reset
@@ -1103,9 +1106,9 @@ written from *Zeballos-CGRA interface*. It runs the following tests.
    * - run
      - what it covers
    * - ``test=workload``
-     - Sustained workload of random fibers of equal density, each output
-       accumulated over at least four fibers. Prints ``bound_pct`` and gives
-       the activity for power.
+     - Sustained workload of *Zeballos-CGRA interface*, section Throughput,
+       each output accumulated over four passes. Prints ``bound_pct`` and
+       gives the activity for power.
    * - ``test=dense``
      - The same with dense 16-group weight fibers, for the depth of the
        weight buffer.
@@ -1137,6 +1140,11 @@ written from *Zeballos-CGRA interface*. It runs the following tests.
    * - ``test=order``
      - Context and descriptor writes right behind a busy run, and drained
        short passes in one tile while another is slow.
+   * - ``test=reset_overlap``
+     - Release 1.2: ``rst_core_n`` falling at offsets around and inside
+       ``rst_fabric_n``, after 2 to 15 fill beats, with no beat out of the
+       column afterwards and the next run correct. The sign-off bench runs a
+       short part of the sweep, ``make bench-reset-overlap`` all of it.
 
 The other checks are listed below.
 
@@ -1188,22 +1196,25 @@ made on that RTL. From the freeze on, CI measures the testbench's line and
 branch coverage, and any change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit message.
 
-Release 1.1 change
-------------------
+Changes after release 1.0
+-------------------------
 
 Release 1.1 adds the run status beat (*Zeballos-CGRA interface*, section
-Run status beat) as a functional ECO on the routed release 1.0 column. The tile,
-the SRAMs, the ports, the pins, the power grid and the clock roots stay as
-they are, and no release 1.0 cell moves. The RTL change is kept as a patch
-in ``eco/``, which make applies to a copy of the tree, so that the checkout
-still builds release 1.0's layout, which is the start of the ECO.
+Run status beat). Release 1.2 keeps it and adds the FIFO pointer clear of
+section Resets, which both sides finish when the two resets overlap. Both
+changes are made as one functional ECO on the routed release 1.0 column.
+The tile, the SRAMs, the ports, the pins, the power grid and the clock roots
+stay as they are, and no release 1.0 cell moves. The RTL changes are kept
+as two patches in ``eco/``, which make applies in order to a copy of the
+tree, so that the checkout still builds release 1.0's layout, which is the
+start of the ECO.
 
 Units and registers
 ~~~~~~~~~~~~~~~~~~~
 
-The change lies in two units of the top level. Every new register is a
-``clk_core`` register with a synchronous reset, except the quarter counts,
-which are loaded before they are read.
+The run status beat lies in two units of the top level. Every new register
+of it is a ``clk_core`` register with a synchronous reset, except the
+quarter counts, which are loaded before they are read.
 
 .. list-table::
    :header-rows: 1
@@ -1256,7 +1267,7 @@ which are loaded before they are read.
      - 1
      - a malformed header was seen since the last status beat
 
-That makes 98 flip-flops. The run state register ``running`` stays set
+That makes 98 flip-flops for the status beat. The run state register ``running`` stays set
 through the wait for the status beat, so the beat read of the decoder and
 every release 1.0 register of the decoder keep their logic. Only
 ``running`` changes its next-state logic. The result collector gains no
@@ -1265,6 +1276,31 @@ beat tag, through a multiplexer on the FIFO's write word, whose select is
 the registered ``status_valid``. Each result FIFO entry therefore keeps its
 cells and gets a new input net, which is the change that reaches the most
 release 1.0 cells (1,032 entry pins of the write word).
+
+The pointer clear adds four flip-flops to ``u_reset_ctrl``, none with a
+reset, and changes the next-state logic of ``core_fifo_clear``,
+``core_busy`` and the fabric-side pointers of both FIFOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 38
+
+   * - clock
+     - register
+     - bits
+     - holds
+   * - ``clk_fabric``
+     - ``fabric_fifo_cleared``
+     - 1
+     - the fabric side has cleared its pointers
+   * - ``clk_core``
+     - ``u_fabric_to_core`` bit 2, two stages
+     - 2
+     - that acknowledgement, synchronized
+   * - ``clk_core``
+     - ``fabric_cleared``
+     - 1
+     - the acknowledgement a cycle later, with the pointers beside it settled
 
 Every count or check that would put a wide adder, compare or OR behind the
 fill beat is taken from registered header fields or flags one or two cycles
@@ -1278,19 +1314,21 @@ Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch stage counts the free sites of the start first, from its fill
-cells. In run eco-1.1 the north strip held 320,633 free sites
-(4,675 um2) and the feeder band 3,778,780 (55,095 um2), against 2,588 new
-logic cells. Each new cell is placed at the middle of the cells that it
+cells. The north strip holds 320,633 free sites (4,675 um2) and the feeder
+band 3,778,780 (55,095 um2), against 2,810 new logic cells after repair in
+run eco-1.2. Each new cell is placed at the middle of the cells that it
 connects to and legalized with every start cell locked, which puts the
-decoder's cells in the north strip and the multiplexers of the result FIFO
-in the feeder band.
+decoder's cells and the reset control's in the north strip and the
+multiplexers of the result FIFO in the feeder band.
 
 Each new flip-flop is a scan flop. Its clock pin joins the nearest leaf net
-of the ``clk_core`` tree, and its scan enable the scan enable net of the
-nearest start flop. The new flops join chains 0 to 7 in pairs, each pair
-behind the nearest column flop of those chains, so each chain keeps its
-parity and its end inverter. Chain 8 holds only ``clk_fabric`` registers
-and stays as it is, so no chain mixes clocks.
+of its own clock's tree, and its scan enable the scan enable net of the
+nearest start flop. The new flops join the chains of their own clock in
+pairs, each pair behind the nearest column flop of those chains: the
+``clk_core`` flops chains 0 to 7, and the one ``clk_fabric`` flop chain 8.
+No chain mixes clocks. A chain that takes an odd number of flops gets an
+inverter in front of its port's output buffer, or loses the one that it
+had, so that the chain keeps its parity.
 
 .. list-table::
    :header-rows: 1
@@ -1298,46 +1336,46 @@ and stays as it is, so no chain mixes clocks.
 
    * - chain
      - column flops, release 1.0
-     - column flops, release 1.1
-     - with the tiles, release 1.1
+     - column flops, release 1.2
+     - with the tiles, release 1.2
    * - 0
      - 1,178
-     - 1,180
-     - 18,340
+     - 1,178
+     - 18,338
    * - 1
      - 1,190
-     - 1,192
-     - 18,352
+     - 1,190
+     - 18,350
    * - 2
      - 1,202
-     - 1,208
-     - 18,368
+     - 1,207
+     - 18,367
    * - 3
      - 1,215
-     - 1,235
-     - 18,403
+     - 1,247
+     - 18,415
    * - 4
      - 1,226
-     - 1,250
-     - 18,418
+     - 1,242
+     - 18,410
    * - 5
      - 1,236
      - 1,260
      - 18,428
    * - 6
      - 1,242
-     - 1,250
-     - 18,418
+     - 1,254
+     - 18,422
    * - 7
      - 1,264
      - 1,276
      - 18,444
    * - 8
      - 2,252
-     - 2,252
-     - 2,252
+     - 2,253
+     - 2,253
 
-The lengths are those of run eco-1.1, whose scan shift simulation passed a
-pattern through each chain. The longest chain now takes 184.4 us to load at
+The lengths are those of run eco-1.2, whose scan shift simulation passed a
+pattern through each chain. The longest chain takes 184.4 us to load at
 100 MHz.
 
