@@ -157,24 +157,47 @@ no chain mixes clocks. Shift runs at 100 MHz with both clocks at 10 ns and
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 20 30 50
 
-   * - chains
+   * - chain
      - clock
      - length (flops)
-   * - 0 to 7
+   * - 0
      - ``clk_core``
-     - 18,340 to 18,444 (2,145 or 2,146 in each tile)
+     - 18,338
+   * - 1
+     - ``clk_core``
+     - 18,350
+   * - 2
+     - ``clk_core``
+     - 18,367
+   * - 3
+     - ``clk_core``
+     - 18,415
+   * - 4
+     - ``clk_core``
+     - 18,410
+   * - 5
+     - ``clk_core``
+     - 18,428
+   * - 6
+     - ``clk_core``
+     - 18,422
+   * - 7
+     - ``clk_core``
+     - 18,444
    * - 8
      - ``clk_fabric``
-     - 2,252
+     - 2,253
 
-The lengths are those of release 1.1 (run eco-1.1), where the scan shift
-simulation passed a pattern through every chain. The status beat's 98 new
-flops joined chains 0 to 7 in pairs, so each of those chains grew by 2 to 24
-flops against release 1.0 (18,338 to 18,432), and chain 8 is unchanged. One
-load of the longest chain takes 18,444 shift cycles, 184.4 us at 100 MHz.
-Update your test patterns to the new lengths and chain contents.
+Chains 0 to 7 hold 2,145 or 2,146 flops in each tile. The lengths are those
+of release 1.2 (run eco-1.2), where the scan shift simulation passed a
+pattern through every chain. The ECO's 102 new flops joined the chains of
+their own clock, so chains 2 to 7 grew by 5 to 32 flops against release 1.0,
+chain 8 by one and chains 0 and 1 not at all. Every chain differs from
+release 1.1 in its length or its contents.
+One load of the longest chain takes 18,444 shift cycles, 184.4 us at 100
+MHz. Update your test patterns to the new lengths and chain contents.
 
 Release 1.1
 -----------
