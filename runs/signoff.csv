@@ -7,7 +7,7 @@ zeb_column,bench_t0_cycles,48
 zeb_column,cell_area_um2,10804.8
 zeb_column,core_area_um2,236371
 zeb_column,die_area_um2,241611
-zeb_column,excepted_endpoints,2252
+zeb_column,excepted_endpoints,2256
 zeb_column,exceptions,10
 zeb_column,hold_slack_ns,0.006694
 zeb_column,max_delays_ns,10.709
