@@ -471,3 +471,25 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685 and 10,805
      - release-1.1
+   * - reset-overlap
+     - 53fcf5d
+     - zeb_column
+     - RTL simulation: overlap sweep of the two resets, 23 of 3,374 trials fail on the release 1.1 RTL, 0 of 6,584 on release 1.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - reset-overlap
+   * - eco-1.2
+     - 53fcf5d
+     - zeb_column
+     - ECO routed (both patches), sign-off 29 passed with levels (tile not yet signed off on the machine) and record failing; record of excepted endpoints renewed at f419e41
+     - +22.8 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,806
+     - eco-1.2
