@@ -76,6 +76,31 @@ into ``clk_core`` and one more ``clk_core`` flop. The fabric side clears for
 as long as it sees the request, whether its reset lasts or not, and the
 ports stay closed throughout (*Zeballos-CGRA design plan*, section Resets).
 
+Hand mutants
+------------
+
+Mutants of the new reset control, each run on the sign-off bench's part of
+the sweep (26 trials) outside the sign-off command:
+
+============================================== ==================================
+mutant                                         failing trials
+============================================== ==================================
+fabric side clears only in its own reset       19 of 26
+request ends with the fabric reset             16 of 26
+acknowledgement taken as always given          16 of 26
+no extra cycle after the acknowledgement       0 of 26, 0 of 3,374 in the sweep
+``core_busy`` without ``core_fifo_clear``      0 of 26, 0 of 3,374 in the sweep
+============================================== ==================================
+
+The last two survive. Both are margin that a zero-delay simulation cannot
+show: the fabric pointers reach the ``clk_core`` side on the same edge as
+the acknowledgement, and the clear ends two edges later, so the extra cycle
+covers only a synchronizer bit that resolves one edge late. A trial model of
+``zeb_sync`` that took each recently changed bit one edge late at random did
+not kill the first either (0 of 1,687 trials at each of two seeds), and it
+was not kept. ``core_busy`` covers a one-edge gap in ``ports_closed`` that
+needs the same late resolution.
+
 Weaknesses
 ----------
 
@@ -85,3 +110,4 @@ Weaknesses
 - The bench runs the clocks at their rated periods. Other clock ratios were
   not simulated, because the bench's port checks assume the rated periods.
 - The sweep runs on the RTL only, not on the netlist.
+- Two hand mutants of the margin logic survive (section Hand mutants).
