@@ -199,6 +199,42 @@ release 1.1 in its length or its contents.
 One load of the longest chain takes 18,444 shift cycles, 184.4 us at 100
 MHz. Update your test patterns to the new lengths and chain contents.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the run status beat of release 1.1 and makes overlapping
+resets end as both resets together: when either reset is asserted while the
+other is, the compute logic is reset, both FIFOs are empty and the next
+beat is a header (*Zeballos-CGRA interface*, section Clocks, resets and
+modes). Nothing else changes at the ports, and a driver written for release
+1.1 needs no change.
+
+The column is again a functional ECO on the routed column of release 1.0,
+now with both changes. Ports, pins, outline, the tile, the SRAMs, the power
+grid and the clock roots did not change, and no release 1.0 cell moved.
+Against release 1.1 these hand-off files changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - column GDS, netlist, SPEF
+     - the patched column
+   * - column Liberty, SS and FF
+     - written again from the patched column; same pins, new arc values
+   * - column SDC, func and shift
+     - written again from the patched column and the same constraints
+   * - column LEF
+     - unchanged, byte for byte
+   * - tile views
+     - unchanged: the tile's files equal release 1.1's, and its GDS is built
+       from the same layout, with new date records
+
+The scan chains changed too (section Scan). Run release-1.2 compared the
+two hand-offs (``runs/release-1.2.rst``).
+
 Release 1.1
 -----------
 

@@ -493,3 +493,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 10,806
      - eco-1.2
+   * - release-1.2
+     - f419e41
+     - both
+     - make release from a fresh clone in 1 h 8 min: SIGNOFF PASS at the release bars at both levels (tile 28, column 31 checks, equiv and frozen among them), project scripts and hand-off SDC check pass; tile views equal release 1.1's
+     - tile +19.1, column +22.8 (sign-off)
+     - 0
+     - tile +6.2, column +9.3
+     - 0
+     - 0
+     - 9,685 and 10,806
+     - release-1.2
