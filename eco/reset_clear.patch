@@ -142,7 +142,7 @@ index 7207faf..91483b9 100644
  
  
 diff --git a/tb/zeb_column_tb.sv b/tb/zeb_column_tb.sv
-index 167c2a7..4c26b2e 100644
+index 167c2a7..4641c09 100644
 --- a/tb/zeb_column_tb.sv
 +++ b/tb/zeb_column_tb.sv
 @@ -58,6 +58,7 @@ module zeb_column_tb;
@@ -170,50 +170,66 @@ index 167c2a7..4c26b2e 100644
        end_bench();
      end
    endfunction
-@@ -1475,6 +1477,33 @@ module zeb_column_tb;
-     end
+@@ -1454,12 +1456,30 @@ module zeb_column_tb;
    endtask
  
-+  // Run the T0 run with u_tile0's weight group on the activation's bank pair
-+  // Each tile reads a copy of the weight group on a bank pair of its own, so u_tile0's read meets the
-+  // activation read on one pair.
-+  task automatic status_t0_shared(fiber_t activation, fiber_t weight, longint expected);
-+    int base;
+   // Run the T0 run with status on an idle design
+-  task automatic status_t0_run(fiber_t activation, fiber_t weight, longint expected);
+-    activation = source.place(activation);
+-    weight = source.place(weight);
+-    source.send_descriptor(0, 0, activation);
+-    for (int t = 0; t < TILES; t++) begin
+-      source.send_descriptor(t + 1, 0, weight);
++  task automatic status_t0_run(fiber_t activation, fiber_t weight, longint expected, bit shared = 1'b0);
++    int    base;
++    string layout;
 +
-+    base = (source.next_free + 7) / 8 * 8;
-+    activation = source.place_at(activation, base);
-+    source.send_descriptor(0, 0, activation);
-+    for (int t = 0; t < TILES; t++) begin
-+      source.send_descriptor(t + 1, 0, source.place_at(weight, base + 8 + t));
-+    end
-+    source.next_free = base + 16;
-+    source.send_context(8'hFF, 0, 0, 1'b1);
-+    wait_idle();
-+    last_status_cycles = -1;
-+    source.send_run(1, 16'h0001, 1'b1);
-+    wait_results();
-+    if (last_status_cycles != expected) begin
-+      bench_error($sformatf("T0 run on a shared bank pair with lane 15 coordinates %0d and %0d gave %0d run cycles, not %0d",
-+                            activation.group[0][127:120], weight.group[0][127:120], last_status_cycles, expected));
++    // Place the groups
++    // Shared, each tile reads a copy of the weight group on a bank pair of its own, so u_tile0's read
++    // meets the activation read on one pair.
++    if (shared) begin
++      base = (source.next_free + 7) / 8 * 8;
++      activation = source.place_at(activation, base);
++      source.send_descriptor(0, 0, activation);
++      for (int t = 0; t < TILES; t++) begin
++        source.send_descriptor(t + 1, 0, source.place_at(weight, base + 8 + t));
++      end
++      source.next_free = base + 16;
++      layout = " on a shared bank pair";
 +    end else begin
-+      progress($sformatf("T0 run on a shared bank pair with lane 15 coordinates %0d and %0d gave %0d run cycles",
-+                         activation.group[0][127:120], weight.group[0][127:120], last_status_cycles));
-+    end
-+  endtask
-+
-   // Status beats on the idle design, back to back and on stalled runs
-   task automatic test_status();
-     fiber_t      crowded [9];
-@@ -1488,6 +1517,8 @@ module zeb_column_tb;
++      activation = source.place(activation);
++      weight = source.place(weight);
++      source.send_descriptor(0, 0, activation);
++      for (int t = 0; t < TILES; t++) begin
++        source.send_descriptor(t + 1, 0, weight);
++      end
++      layout = "";
+     end
+     source.send_context(8'hFF, 0, 0, 1'b1);
+     wait_idle();
+@@ -1467,10 +1487,10 @@ module zeb_column_tb;
+     source.send_run(1, 16'h0001, 1'b1);
+     wait_results();
+     if (last_status_cycles != expected) begin
+-      bench_error($sformatf("T0 run with lane 15 coordinates %0d and %0d gave %0d run cycles, not %0d",
++      bench_error($sformatf("T0 run%s with lane 15 coordinates %0d and %0d gave %0d run cycles, not %0d", layout,
+                             activation.group[0][127:120], weight.group[0][127:120], last_status_cycles, expected));
+     end else begin
+-      progress($sformatf("T0 run with lane 15 coordinates %0d and %0d gave %0d run cycles",
++      progress($sformatf("T0 run%s with lane 15 coordinates %0d and %0d gave %0d run cycles", layout,
+                          activation.group[0][127:120], weight.group[0][127:120], last_status_cycles));
+     end
+   endtask
+@@ -1488,6 +1508,8 @@ module zeb_column_tb;
      status_t0_run(generator.sparse(1, 0, 254, -128, 127, 15), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES);
      status_t0_run(generator.span(100, 115), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 1);
      status_t0_run(generator.span(100, 115), generator.span(100, 115), T0_RUN_CYCLES);
-+    status_t0_shared(generator.sparse(1, 0, 254, -128, 127, 15), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 1);
-+    status_t0_shared(generator.span(100, 115), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 2);
++    status_t0_run(generator.sparse(1, 0, 254, -128, 127, 15), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 1, 1'b1);
++    status_t0_run(generator.span(100, 115), generator.sparse(1, 0, 254, -128, 127, 15), T0_RUN_CYCLES + 2, 1'b1);
  
      // Runs of none, one and sixteen drained passes, mixed with runs without status
      source.make_pool(1, 1'b1);
-@@ -1806,6 +1837,159 @@ module zeb_column_tb;
+@@ -1806,6 +1828,157 @@ module zeb_column_tb;
      wait_results();
    endtask
  
@@ -234,10 +250,12 @@ index 167c2a7..4c26b2e 100644
 +  // The fill FIFO has taken count beats since its pointers were last cleared: a bank write of one
 +  // group to group 0, then runs of one pass with status set and nothing drained. rst_core_n falls
 +  // offset_ps after rst_fabric_n, or before it where the offset is negative.
-+  task automatic overlap_trial(int count, int offset_ps, int fabric_ps, int core_ps);
++  task automatic overlap_trial(int count, int offset_ps, int fabric_ps, int core_ps, output bit failed);
 +    int taken_before;
 +    int fill_before;
++    int errors_before;
 +
++    errors_before = bench_errors + model.errors;
 +    both_resets();
 +    fill_before = fill_beats_taken;
 +    void'(source.place_at(generator.sparse(1, 0, 254, -128, 127), 0));
@@ -276,6 +294,13 @@ index 167c2a7..4c26b2e 100644
 +    end
 +    source.send_run(1, 16'h0001, 1'b1);
 +    wait_results();
++
++    // Report a failing trial
++    failed = (bench_errors + model.errors != errors_before);
++    if (failed) begin
++      progress($sformatf("overlap trial failed: count %0d, offset %0d ps, rst_fabric_n %0d ps, rst_core_n %0d ps",
++                         count, offset_ps, fabric_ps, core_ps));
++    end
 +  endtask
 +
 +  // Overlapping compute and fabric resets
@@ -294,10 +319,9 @@ index 167c2a7..4c26b2e 100644
 +    int    counts [$];
 +    string count_list;
 +    int    value;
-+    int    position;
 +    int    trials;
 +    int    failed;
-+    int    errors_before;
++    bit    trial_failed;
 +
 +    from_ps = 7500;
 +    to_ps = 10500;
@@ -315,7 +339,6 @@ index 167c2a7..4c26b2e 100644
 +    void'($value$plusargs("overlap_random=%d", rounds));
 +
 +    // Read the counts, separated by colons
-+    position = 0;
 +    value = 0;
 +    for (int i = 0; i <= count_list.len(); i++) begin
 +      if (i == count_list.len() || count_list[i] == ":") begin
@@ -340,14 +363,9 @@ index 167c2a7..4c26b2e 100644
 +        offset = 250 * generator.range(from_ps / 250, to_ps / 250);
 +        fabric_ps = 250 * generator.range(64, 96);
 +        core_ps = 250 * generator.range(64, 96);
-+        errors_before = bench_errors + model.errors;
-+        overlap_trial(count, offset, fabric_ps, core_ps);
++        overlap_trial(count, offset, fabric_ps, core_ps, trial_failed);
 +        trials++;
-+        if (bench_errors + model.errors != errors_before) begin
-+          failed++;
-+          progress($sformatf("overlap round %0d failed: count %0d, offset %0d ps, rst_fabric_n %0d ps, rst_core_n %0d ps",
-+                             r, count, offset, fabric_ps, core_ps));
-+        end
++        failed += trial_failed;
 +      end
 +      progress($sformatf("%0d of %0d overlap trials failed", failed, trials));
 +      return;
@@ -358,13 +376,9 @@ index 167c2a7..4c26b2e 100644
 +                       from_ps, to_ps, step_ps, fabric_ps, core_ps, count_list));
 +    foreach (counts[c]) begin
 +      for (offset = from_ps; offset <= to_ps; offset += step_ps) begin
-+        errors_before = bench_errors + model.errors;
-+        overlap_trial(counts[c], offset, fabric_ps, core_ps);
++        overlap_trial(counts[c], offset, fabric_ps, core_ps, trial_failed);
 +        trials++;
-+        if (bench_errors + model.errors != errors_before) begin
-+          failed++;
-+          progress($sformatf("overlap trial failed: count %0d, offset %0d ps", counts[c], offset));
-+        end
++        failed += trial_failed;
 +      end
 +    end
 +    progress($sformatf("%0d of %0d overlap trials failed", failed, trials));
@@ -373,7 +387,7 @@ index 167c2a7..4c26b2e 100644
    // Main sequence
    initial begin
      int    watchdog_us;
-@@ -1819,6 +2003,8 @@ module zeb_column_tb;
+@@ -1819,6 +1992,8 @@ module zeb_column_tb;
      rst_core_n = 1'b0;
      rst_fabric_n = 1'b0;
      bench_errors = 0;
@@ -382,7 +396,7 @@ index 167c2a7..4c26b2e 100644
      checks_armed = 1'b0;
      fill_hold = 1'b0;
      fill_gap_percent = 0;
-@@ -1856,6 +2042,7 @@ module zeb_column_tb;
+@@ -1856,6 +2031,7 @@ module zeb_column_tb;
  
      // Watchdog
      watchdog_us = 30;
