@@ -99,3 +99,17 @@ the exact run cycle check, the counter proof and the overlap sweep), which
 passed in the working tree on the patch of commit 53fcf5d, which differs
 from the release's in one RTL comment (run eco-1.2); the TT corner
 of the hand-off SDC check; metal fill.
+
+After the release
+-----------------
+
+Commit 068c844 tidied the bench of ``eco/reset_clear.patch``: the ``T0``
+runs on a shared bank pair use the existing ``T0`` task with a layout flag,
+and each overlap trial reports its own failure. The stimulus is the same
+(the status and overlap runs reach the same cycles), ``make eco-bench``
+passed, the sign-off part of the sweep still fails 16 of 26 trials on the
+release 1.1 reset control, and the column rebuilds to the same DEF
+(16e1506e...). The sign-off command was not run again on it at the release
+bars. CI, which runs its bench, coverage and mutant checks, is given in the
+README.
+
