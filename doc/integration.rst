@@ -110,13 +110,15 @@ Clocks and resets
    * - signal
      - what you must supply
    * - ``clk_core``
-     - 709 ps (1.41 GHz). In functional mode only the scan ports are timed
-       to it, so its insertion delay inside the column needs no balancing
-       with the SoC clock tree. The limit is 650 ps, and the routed column of
+     - Rated period 709 ps (1.41 GHz). Outside a reset the period may be
+       longer, or the clock may stop. In functional mode only the scan ports
+       are timed to it, so its insertion delay inside the column needs no
+       balancing with the SoC clock tree. The limit is 650 ps, and the routed column of
        commit f88d7a5 reaches 582.7 ps at SS (run release-1.0).
    * - ``clk_fabric``
-     - 1000 ps, asynchronous to ``clk_core``. The fill and result streams
-       are timed to it with 380 ps outside the column on each side.
+     - Rated period 1000 ps, asynchronous to ``clk_core``. Outside a reset
+       the period may be longer, or the clock may stop. The fill and result
+       streams are timed to it with 380 ps outside the column on each side.
    * - ``rst_core_n``, ``rst_fabric_n``
      - Active low, asserted asynchronously. Both clocks must run while either
        reset is asserted. A reset must stay asserted for at least 16 cycles
@@ -203,10 +205,10 @@ Release 1.2
 -----------
 
 Release 1.2 keeps the run status beat of release 1.1 and makes overlapping
-resets end as both resets together: when either reset is asserted while the
-other is, the compute logic is reset, both FIFOs are empty and the next
-beat is a header (*Zeballos-CGRA interface*, section Clocks, resets and
-modes). Nothing else changes at the ports, and a driver written for release
+resets end as both resets together: when the two overlap by at least four
+cycles of the slower clock, the compute logic is reset, both FIFOs are empty
+and the next beat is a header (*Zeballos-CGRA interface*, section Clocks,
+resets and modes). Nothing else changes at the ports, and a driver written for release
 1.1 needs no change.
 
 The column is again a functional ECO on the routed column of release 1.0,

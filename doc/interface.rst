@@ -50,11 +50,11 @@ Ports of the column
 
 All ports are on the north edge.
 
-============== ===== ===== ============ ==================================================
+============== ===== ===== ============ ============================================================
 port           dir   width clock        function
-============== ===== ===== ============ ==================================================
-clk_core       in    1                  compute clock, 709 ps
-clk_fabric     in    1                  fabric clock, 1000 ps, asynchronous to clk_core
+============== ===== ===== ============ ============================================================
+clk_core       in    1                  compute clock, rated period 709 ps
+clk_fabric     in    1                  fabric clock, rated period 1000 ps, asynchronous to clk_core
 rst_core_n     in    1     asynchronous compute reset, active low
 rst_fabric_n   in    1     asynchronous fabric reset, active low
 fill_valid     in    1     clk_fabric   fill beat valid
@@ -66,7 +66,7 @@ result_ready   in    1     clk_fabric   result beat taken when high with result_
 scan_en        in    1                  scan shift enable, 0 in functional mode
 scan_in        in    9                  scan chain inputs
 scan_out       out   9                  scan chain outputs
-============== ===== ===== ============ ==================================================
+============== ===== ===== ============ ============================================================
 
 Both streams use valid/ready on the rising edge of ``clk_fabric``. A beat is
 transferred on an edge where valid and ready are both high. ``fill_ready``
@@ -475,8 +475,9 @@ Changes from release 1.0
 
 Release 1.1 adds the run status beat. The SoC's driver gets an end-of-run
 event, the run's compute time and a sign of a malformed packet on the result
-stream, which it already reads. Release 1.2 keeps it and makes overlapping
-resets end as both resets together. These are the two changes to the RTL
+stream, which it already reads. Release 1.2 keeps it and makes two resets
+that overlap by at least four cycles of the slower clock end as both resets
+together (section Clocks, resets and modes). These are the two changes to the RTL
 since the RTL freeze of release 1.0, and they are made as a functional ECO
 on the routed release 1.0 column, so the tile and every release 1.0 cell of
 the column stay as they were.
@@ -490,7 +491,8 @@ holding of later packets               a run with ``status`` set holds them unti
                                        result FIFO, a run with ``status`` 0 as before
 header checks                          a malformed header or a descriptor write to feeders 9 to 15 sets the
                                        packet error flag, with no other change in its effect
-overlapping resets                     end as both resets together (release 1.2)
+overlapping resets                     an overlap of at least four cycles of the slower clock ends as both
+                                       resets together (release 1.2)
 ports, tile, banks, timing             unchanged
 ====================================== ======================================================================
 
