@@ -113,8 +113,9 @@ Clocks and resets
      - Rated period 709 ps (1.41 GHz). Outside a reset the period may be
        longer, or the clock may stop. In functional mode only the scan ports
        are timed to it, so its insertion delay inside the column needs no
-       balancing with the SoC clock tree. The limit is 650 ps, and the routed column of
-       commit f88d7a5 reaches 582.7 ps at SS (run release-1.0).
+       balancing with the SoC clock tree. The limit is 650 ps, and the
+       routed column of release 1.2 (commit f419e41) reaches 582.9 ps at SS
+       (run release-1.2).
    * - ``clk_fabric``
      - Rated period 1000 ps, asynchronous to ``clk_core``. Outside a reset
        the period may be longer, or the clock may stop. The fill and result
@@ -197,9 +198,9 @@ of release 1.2 (run eco-1.2), where the scan shift simulation passed a
 pattern through every chain. The ECO's 102 new flops joined the chains of
 their own clock, so chains 2 to 7 grew by 5 to 32 flops against release 1.0,
 chain 8 by one and chains 0 and 1 not at all. Every chain differs from
-release 1.1 in its length or its contents.
-One load of the longest chain takes 18,444 shift cycles, 184.4 us at 100
-MHz. Update your test patterns to the new lengths and chain contents.
+release 1.1 in its length or its contents. One load of the longest chain
+takes 18,444 shift cycles, 184.4 us at 100 MHz. Update your test patterns to
+the new lengths and chain contents.
 
 Release 1.2
 -----------
@@ -208,8 +209,8 @@ Release 1.2 keeps the run status beat of release 1.1 and makes overlapping
 resets end as both resets together: when the two overlap by at least four
 cycles of the slower clock, the compute logic is reset, both FIFOs are empty
 and the next beat is a header (*Zeballos-CGRA interface*, section Clocks,
-resets and modes). Nothing else changes at the ports, and a driver written for release
-1.1 needs no change.
+resets and modes). Nothing else changes at the ports, and a driver written
+for release 1.1 needs no change.
 
 The column is again a functional ECO on the routed column of release 1.0,
 now with both changes. Ports, pins, outline, the tile, the SRAMs, the power

@@ -477,10 +477,10 @@ Release 1.1 adds the run status beat. The SoC's driver gets an end-of-run
 event, the run's compute time and a sign of a malformed packet on the result
 stream, which it already reads. Release 1.2 keeps it and makes two resets
 that overlap by at least four cycles of the slower clock end as both resets
-together (section Clocks, resets and modes). These are the two changes to the RTL
-since the RTL freeze of release 1.0, and they are made as a functional ECO
-on the routed release 1.0 column, so the tile and every release 1.0 cell of
-the column stay as they were.
+together (section Clocks, resets and modes). These are the two changes to
+the RTL since the RTL freeze of release 1.0, and they are made as a
+functional ECO on the routed release 1.0 column, so the tile and every
+release 1.0 cell of the column stay as they were.
 
 ====================================== ======================================================================
 item                                   change
