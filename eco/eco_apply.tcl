@@ -556,7 +556,6 @@ dict for {chain count} $inserted {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set buffer_input [[port_buffer $port] findITerm A]
   set end_net [$buffer_input getNet]
-  touch $end_net
   if {[dict get $inverted $chain]} {
     set inverter [$block findInst "scan_chain${chain}_inverter"]
     if {$inverter eq "NULL" || [[$inverter findITerm Y] getNet] ne $end_net} {
@@ -584,6 +583,7 @@ dict for {chain count} $inserted {
     [$inverter findITerm A] connect $end_net
     [$inverter findITerm Y] connect $out_net
     $buffer_input connect $out_net
+    touch $end_net
     touch $out_net
     dict set inverted $chain 1
   }
