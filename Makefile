@@ -14,6 +14,7 @@ include flow/sims.mk
 include flow/cells.mk
 include flow/handoff_sdc.mk
 -include eco/eco.mk
+include flow/bench_width.mk
 
 .PHONY: all designs check-targets test-checks lint bench bench-verilator tile column signoff signoff-tile signoff-column picture \
   congestion-map own-checks handoff handoff-list release \

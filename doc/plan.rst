@@ -1157,6 +1157,12 @@ The other checks are listed below.
    * - testbench on RTL and netlists
      - All runs above pass on the RTL and on the netlists of each level
        (sign-off).
+   * - testbench at W = 8
+     - The runs above but ``test=status`` pass with every tile at W = 8, the
+       other legal width, in the four-state simulator (``make
+       bench-tile-width``). The column's W = 16 elaborates none of the
+       operand stage's logic for a group that spans two windows, and
+       ``test=status`` checks ``T0`` as specified for W = 16.
    * - mutants
      - The testbench kills the mutants of the RTL. A survivor gets a better
        test.

@@ -39,7 +39,7 @@ eco: eco-layout eco-design eco-frozen-check
 eco-source: $(ECO_SOURCE)/.patched
 
 $(ECO_SOURCE)/.patched: $(call content,$(ECO_PATCHES) $(COLUMN_RTL) $(BENCH_FILES) $(ECO_ROOT)/Makefile \
-    $(ECO_ROOT)/designs/zeb_column.json)
+    $(ECO_ROOT)/designs/zeb_column.json $(ECO_ROOT)/flow/bench_width.mk $(ECO_ROOT)/tb/zeb_tile_width.sv)
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	@cd $(ECO_ROOT) && git ls-files -z | tar --null -T - -cf - | tar xf - -C $(ECO_SOURCE)
@@ -147,9 +147,10 @@ eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb
 
 # Bench checks of release 1.2, run in the patched copy
 # Both simulators, the release 1.0 comparison, the exact run cycle check with the decoder probe, the
-# proof of the decoder's counters and the sweep of overlapping resets. The comparison takes release
-# 1.0 from this checkout's history.
-ECO_BENCH_TARGETS ?= bench-verilator bench bench-compat bench-run-cycles decoder-counters bench-reset-overlap
+# proof of the decoder's counters, the sweep of overlapping resets and the bench with every tile at
+# W = 8. The comparison takes release 1.0 from this checkout's history.
+ECO_BENCH_TARGETS ?= bench-verilator bench bench-compat bench-run-cycles decoder-counters bench-reset-overlap \
+  bench-tile-width
 
 .PHONY: eco-bench
 
