@@ -504,3 +504,14 @@ report or the named sign-off run gives it. Records of the runs are the
      - 0
      - 9,685 and 10,806
      - release-1.2
+   * - tile-width
+     - 75710c1
+     - zeb_column
+     - RTL simulation: bench with every tile at W = 8, 12 of 12 runs pass (11 of 11 in the release 1.2 copy); the inverted last-part compare fails 11 of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench

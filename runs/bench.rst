@@ -192,3 +192,70 @@ beat, in the original as in the mutant, and no receiver reads it while
 ``drain_out_valid`` is low. A direct check at the tile's own ports with the
 index tied gave no answer (exit 2 after 24 minutes for ``tile_index`` 5, with
 the register relation as hints).
+
+Tiles at W = 8
+--------------
+
+The column builds its tiles at W = 16, the design's value (*Zeballos-CGRA
+design plan*, section Sizing of W), and the sign-off command runs the design
+as it stands. No sign-off run therefore elaborates the operand stage's
+branch for W = 8, where a group of 16 coordinates loads as two windows
+through a part counter and a last-part compare, and the mutant check draws
+no mutant there, because it mutates the design as elaborated at W = 16. An
+inverted last-part compare in ``rtl/tile/zeb_tile_operand.sv`` (``part !=
+PARTS - 1``) passed every test in CI at commit a577365.
+
+``make bench-tile-width`` runs the bench with ``tb/zeb_tile_width.sv`` as a
+second top, which sets W of ``u_tile0`` to ``u_tile7`` to 8 by defparam, in
+the four-state simulator. A run passes only with the simulator's exit 0,
+``BENCH PASS`` as its last line and a printed width of 8 for all eight
+tiles. Result beats are checked against the same model as at W = 16. The
+run ``test=status`` is left out: it checks run cycles against the ``T0``
+that *Zeballos-CGRA interface*, section Run status beat, gives for the
+column (34, or 35 when coordinate 15 of the two groups differs), and at W =
+8 it gave 35 and 36 in those cases, one cycle more for the second window of
+a group (four errors, all of them this ``T0`` check). ``make eco-bench``
+runs the target in the release 1.2 copy, so CI runs it.
+
+Run tile-width, at commit 75710c1:
+
+=================================== ========================================= ======
+target                              result                                    time
+=================================== ========================================= ======
+``make bench-tile-width``           12 of 12 runs pass (checkout, release     6.3 s
+                                    1.0 runs)
+the same in the release 1.2 copy    11 of 11 runs pass                        7.7 s
+``make test-tile-width``            the inverted compare fails 11 of 12 runs  10.1 s
+                                    (10 of 11 in the release 1.2 copy);
+                                    tiles left at W = 16 fail the width
+                                    check in 12 of 12
+=================================== ========================================= ======
+
+``make eco-bench`` with the target among the others passed in 8.2 minutes
+on the working tree just before that commit, with the same make and bench
+files. With the inverted compare in the checkout, ``make eco-bench`` with
+only this target failed, 10 of 11 runs.
+
+Hand mutants of the lines that only W = 8 elaborates, one at a time in the
+checkout, each run through ``make bench-tile-width`` on a changed copy of
+the operand stage (a script outside make, not kept):
+
+==== ========================================= ===================
+line change                                    runs that fail
+==== ========================================= ===================
+39   last-part compare inverted                11 of 12
+40   coordinate part select stuck at part 0    12 of 12
+41   value part select stuck at part 0         11 of 12
+44   reset of the part counter lost            12 of 12
+45   part counter reset to 1                   12 of 12
+46   part counter enable stuck at 0            12 of 12
+47   part counter increment lost               12 of 12
+==== ========================================= ===================
+
+``test=r10``, one pass of one group a side, passes with the faults of lines
+39 and 41. The lost reset fails in four states because the counter starts
+unknown; in two states it would show only from a start of 1. What this
+check does not give: a coverage figure at W = 8 (the four-state simulator
+counts none, and Verilator cannot take the defparam), a sign-off mutant
+run at W = 8, the status run, or any layout or timing at W = 8, which is not
+a width the column builds.
