@@ -57,9 +57,13 @@ test-tile-width:
 	    TILE_WIDTH_RTL="$(patsubst $(tile_width_operand),$(TILE_WIDTH_FAULT_DIR)/$(tile_width_operand),$(COLUMN_FILES))" \
 	    > $(TILE_WIDTH_FAULT_DIR)/operand.log 2>&1; then \
 	  failed=$$((failed + 1)); echo "test_tile_width: FAIL: the inverted last-part compare passed"; \
-	else echo "test_tile_width: pass: the inverted last-part compare fails: $$(grep -c 'failed (' $(TILE_WIDTH_FAULT_DIR)/operand.log) of $(words $(TILE_WIDTH_RUNS)) runs"; fi; \
+	elif ! grep -q '^BENCH FAIL' $(TILE_WIDTH_FAULT_DIR)/operand/*.log; then \
+	  failed=$$((failed + 1)); echo "test_tile_width: FAIL: the inverted last-part compare stopped no bench, see $(TILE_WIDTH_FAULT_DIR)/operand.log"; \
+	else echo "test_tile_width: pass: the inverted last-part compare fails: $$(grep -l '^BENCH FAIL' $(TILE_WIDTH_FAULT_DIR)/operand/*.log | wc -l) of $(words $(TILE_WIDTH_RUNS)) runs end in BENCH FAIL"; fi; \
 	if $(MAKE) --no-print-directory bench-tile-width TILE_WIDTH_DIR=$(TILE_WIDTH_FAULT_DIR)/width TILE_WIDTH_DEFINE=16 \
 	    > $(TILE_WIDTH_FAULT_DIR)/width.log 2>&1; then \
 	  failed=$$((failed + 1)); echo "test_tile_width: FAIL: tiles at W = 16 passed the W = 8 check"; \
-	else echo "test_tile_width: pass: tiles at W = 16 fail the W = 8 check: $$(grep -c 'without every tile' $(TILE_WIDTH_FAULT_DIR)/width.log) of $(words $(TILE_WIDTH_RUNS)) runs"; fi; \
+	elif [ "$$(grep -c 'without every tile' $(TILE_WIDTH_FAULT_DIR)/width.log)" != $(words $(TILE_WIDTH_RUNS)) ]; then \
+	  failed=$$((failed + 1)); echo "test_tile_width: FAIL: not every run at W = 16 failed on the width, see $(TILE_WIDTH_FAULT_DIR)/width.log"; \
+	else echo "test_tile_width: pass: tiles at W = 16 fail the W = 8 check in all $(words $(TILE_WIDTH_RUNS)) runs"; fi; \
 	if [ $$failed -eq 0 ]; then echo "TEST TILE WIDTH PASS"; else echo "TEST TILE WIDTH FAIL"; exit 1; fi
