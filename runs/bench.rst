@@ -234,7 +234,9 @@ the same in the release 1.2 copy    11 of 11 runs pass                        7.
 ``make eco-bench`` with the target among the others passed in 8.2 minutes
 on the working tree just before that commit, with the same make and bench
 files. With the inverted compare in the checkout, ``make eco-bench`` with
-only this target failed, 10 of 11 runs.
+only this target failed, 10 of 11 runs. ``bash .ci/run`` at commit 8da2810
+ran the target in the release 1.2 copy, 11 of 11 runs passing, and passed
+as a whole.
 
 Hand mutants of the lines that only W = 8 elaborates, one at a time in the
 checkout, each run through ``make bench-tile-width`` on a changed copy of
