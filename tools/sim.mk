@@ -10,9 +10,3 @@ sim_netlist = $(SIM_CMD) -f $(1) --top $(2) --seed 1 -nospecify --threads $(SIM_
 # Run RTL in four states
 # $(call sim_rtl,FILE_LIST,TOP,PLUSARGS) starts every variable unknown.
 sim_rtl = $(SIM_CMD) -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) $(3)
-
-# Run RTL in four states with several tops and macros
-# $(call sim_rtl_tops,FILE_LIST,TOPS,MACROS,PLUSARGS) elaborates every top of TOPS together, so a
-# second top may set parameters below the first by defparam; MACROS are NAME=VALUE definitions.
-sim_rtl_tops = $(SIM_CMD) -f $(1) $(addprefix --top ,$(2)) --seed 1 --threads $(SIM_THREADS) \
-  $(addprefix +define+,$(3)) $(4)

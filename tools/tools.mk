@@ -59,8 +59,9 @@ pnr_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CON
   -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc $(3)
 
 # Run one simulation
-# $(call sim_run,FILE_LIST,TOP,PLUSARGS) compiles and runs in four states; exit 1 on $error.
-sim_run = $(SIM_CMD) -f $(1) --top $(2) --seed 1 $(3)
+# $(call sim_run,FILE_LIST,TOPS,PLUSARGS) compiles and runs in four states; exit 1 on $error.
+# TOPS are elaborated together, so a second top may set parameters below the first by defparam.
+sim_run = $(SIM_CMD) -f $(1) $(addprefix --top ,$(2)) --seed 1 $(3)
 
 # Equivalence of drain mutants
 include $(TOOLS_DIR)/mutant_equiv.mk
