@@ -43,7 +43,8 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module zeb_column $(SIM_MODELS) $(COLUMN_FILES)
 
 # Testbench in Verilator, every run of the design's bench
-# BENCH_PROBES adds modules that the bench binds into the design, outside sign-off's bench.
+# BENCH_PROBES adds modules that the bench binds into the design, or that set its parameters, outside
+# sign-off's bench.
 BENCH_DIR := $(BUILD)/bench
 BENCH_PROBES ?=
 bench-verilator: $(BENCH_DIR)/verilator/zeb_column_tb
@@ -65,15 +66,18 @@ $(BENCH_DIR)/verilator/zeb_column_tb: $(call content,$(SIM_MODELS) $(COLUMN_FILE
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # Testbench in the team's four-state simulator
+# BENCH_RTL and BENCH_TOPS let a project run change an RTL file or add a top that sets parameters.
+BENCH_RTL ?= $(COLUMN_FILES)
+BENCH_TOPS ?= zeb_column_tb
 bench:
 	@mkdir -p $(BENCH_DIR)/four_state
-	@printf '%s\n' $(SIM_MODELS) $(COLUMN_FILES) $(BENCH_FILES) > $(BENCH_DIR)/four_state/files.f
+	@printf '%s\n' $(SIM_MODELS) $(BENCH_RTL) $(BENCH_PROBES) $(BENCH_FILES) > $(BENCH_DIR)/four_state/files.f
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(BENCH_DIR)/four_state/$$(echo $$run | tr '+=,' '___').log; \
 	  echo "bench: $$args"; \
-	  if $(call sim_run,$(BENCH_DIR)/four_state/files.f,zeb_column_tb,$$args) > $$log 2>&1 \
+	  if $(call sim_run,$(BENCH_DIR)/four_state/files.f,$(BENCH_TOPS),$$args) > $$log 2>&1 \
 	    && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "bench: $$args failed, see $$log"; tail -n 5 $$log; fi; \
 	done; \

@@ -5,20 +5,18 @@
 // the same model. The column has no width parameter, so the value is set by
 // defparam, which the four-state simulator takes and Verilator does not.
 
-`ifndef TILE_W
-`define TILE_W 8
-`endif
-
 module zeb_tile_width;
 
-  defparam zeb_column_tb.dut.u_tile0.W = `TILE_W;
-  defparam zeb_column_tb.dut.u_tile1.W = `TILE_W;
-  defparam zeb_column_tb.dut.u_tile2.W = `TILE_W;
-  defparam zeb_column_tb.dut.u_tile3.W = `TILE_W;
-  defparam zeb_column_tb.dut.u_tile4.W = `TILE_W;
-  defparam zeb_column_tb.dut.u_tile5.W = `TILE_W;
-  defparam zeb_column_tb.dut.u_tile6.W = `TILE_W;
-  defparam zeb_column_tb.dut.u_tile7.W = `TILE_W;
+  localparam int TILE_W = 8;
+
+  defparam zeb_column_tb.dut.u_tile0.W = TILE_W;
+  defparam zeb_column_tb.dut.u_tile1.W = TILE_W;
+  defparam zeb_column_tb.dut.u_tile2.W = TILE_W;
+  defparam zeb_column_tb.dut.u_tile3.W = TILE_W;
+  defparam zeb_column_tb.dut.u_tile4.W = TILE_W;
+  defparam zeb_column_tb.dut.u_tile5.W = TILE_W;
+  defparam zeb_column_tb.dut.u_tile6.W = TILE_W;
+  defparam zeb_column_tb.dut.u_tile7.W = TILE_W;
 
   // Say which width each tile took, so a run names what it tested
   initial begin
