@@ -505,9 +505,20 @@ report or the named sign-off run gives it. Records of the runs are the
      - 9,685 and 10,806
      - release-1.2
    * - tile-width
-     - 75710c1
+     - 7f464e6
      - zeb_column
      - RTL simulation: bench with every tile at W = 8, 12 of 12 runs pass (11 of 11 in the release 1.2 copy); the inverted last-part compare fails 11 of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench
+   * - ci-tile-width-1
+     - f34cbc3
+     - both
+     - CI from a fresh clone failed after 11.8 minutes: the W = 8 bench's make variable TILE_WIDTH set the tile's outline to 8 um, global placement stopped; renamed at 8da2810, whose CI passed
      - -
      - -
      - -

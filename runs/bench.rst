@@ -205,9 +205,9 @@ no mutant there, because it mutates the design as elaborated at W = 16. An
 inverted last-part compare in ``rtl/tile/zeb_tile_operand.sv`` (``part !=
 PARTS - 1``) passed every test in CI at commit a577365.
 
-``make bench-tile-width`` runs the bench with ``tb/zeb_tile_width.sv`` as a
-second top, which sets W of ``u_tile0`` to ``u_tile7`` to 8 by defparam, in
-the four-state simulator. A run passes only with the simulator's exit 0,
+``make bench-tile-width`` runs the four-state bench (``make bench``) with
+``tb/zeb_tile_width.sv`` as a second top, which sets W of ``u_tile0`` to
+``u_tile7`` to 8 by defparam. A run passes only with the simulator's exit 0,
 ``BENCH PASS`` as its last line and a printed width of 8 for all eight
 tiles. Result beats are checked against the same model as at W = 16. The
 run ``test=status`` is left out: it checks run cycles against the ``T0``
@@ -217,26 +217,32 @@ column (34, or 35 when coordinate 15 of the two groups differs), and at W =
 a group (four errors, all of them this ``T0`` check). ``make eco-bench``
 runs the target in the release 1.2 copy, so CI runs it.
 
-Run tile-width, at commit 75710c1:
+Run tile-width, at commit 7f464e6:
 
 =================================== ========================================= ======
 target                              result                                    time
 =================================== ========================================= ======
-``make bench-tile-width``           12 of 12 runs pass (checkout, release     6.3 s
+``make bench-tile-width``           12 of 12 runs pass (checkout, release     5.4 s
                                     1.0 runs)
-the same in the release 1.2 copy    11 of 11 runs pass                        7.7 s
-``make test-tile-width``            the inverted compare fails 11 of 12 runs  10.1 s
-                                    (10 of 11 in the release 1.2 copy);
-                                    tiles left at W = 16 fail the width
-                                    check in 12 of 12
+the same in the release 1.2 copy    11 of 11 runs pass                        6.0 s
+``make test-tile-width``            the inverted compare ends 11 of 12 runs   7.3 s
+                                    in ``BENCH FAIL`` (10 of 11 in the
+                                    release 1.2 copy); tiles left at W = 16
+                                    pass the bench and fail the width check
 =================================== ========================================= ======
 
-``make eco-bench`` with the target among the others passed in 8.2 minutes
-on the working tree just before that commit, with the same make and bench
-files. With the inverted compare in the checkout, ``make eco-bench`` with
-only this target failed, 10 of 11 runs. ``bash .ci/run`` at commit 8da2810
-ran the target in the release 1.2 copy, 11 of 11 runs passing, and passed
-as a whole.
+With the inverted compare in the checkout, ``make eco-bench`` with only this
+target fails. The first version of the target (commit 75710c1, its own run
+loop and a macro for the width) gave the same verdicts, and ``make
+eco-bench`` with it among the others passed in 8.2 minutes.
+
+The first CI run with the target (``bash .ci/run`` at commit f34cbc3, run
+ci-tile-width-1) failed after 11.8 minutes, at the tile's global placement:
+the target's make variable was named ``TILE_WIDTH``, which the tile flow
+takes as the outline width, so the floorplan came out 8 um wide and left no
+free M5 track for the scan pins. The variables were renamed
+(``BENCH_TILE_W*``), and ``bash .ci/run`` passed at commit 8da2810 and
+again at 7f464e6, with this target's 11 of 11 runs in the release 1.2 copy.
 
 Hand mutants of the lines that only W = 8 elaborates, one at a time in the
 checkout, each run through ``make bench-tile-width`` on a changed copy of
